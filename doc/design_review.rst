@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan of Sapodilla-EQ was reviewed twice against the requirements and fixed before the RTL was
+written. The first review worked cases through ordinary operation (R), limits, errors and mode changes
+(L), and the budgets (B). The second review worked the fixed plan again (S). Each fix is part of the
+design specification and the interface specification.
+
+Bench runs are named by their plusarg. The model test runs on the reference model, the formal proof
+covers the register file, and the other runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - Source 0 at +100 Hz turns 0.63 rad between its slots. A phasor of that whole angle rotated slots
+       that were already referenced to their own DMRS by a further 0.25 rad, and noise-free 64QAM
+       points were decided wrongly. The loop was open, and a gain taken from the correlation's
+       magnitude weighted slots by the fourth power of the channel.
+     - The tracker turns the cross-slot angle over 28 symbols into a phase step per symbol, with a
+       closed PI loop. The phasor of data symbol d is exp(-j step d), written per data symbol. The
+       gain is the inverse noise power from the DMRS residual, inverted by the CORDIC in linear mode.
+     - model test in ``tests/model``: two sources at +100 Hz and 0 Hz, combined EVM no worse than one
+       slot's. Bench ``workload`` with a +100 Hz source.
+   * - R2
+     - high
+     - An allocation starting at CRB 20 needs c(1840) of the Gold sequence at its first DMRS RE. A fixed
+       jump of 1600 gave c(1600), so each LS value was turned by a random multiple of 90 degrees.
+     - The descriptor carries ``k0`` and the jump is 1600 + 12 ``k0``. The interface gives the
+       descriptor lead of 200 cycles, and a late descriptor holds ``re_ready`` low.
+     - bench ``k0_sweep`` (``k0`` of 0, 20 and 259, and a late descriptor)
+   * - R3
+     - medium
+     - With mapping type A and the DMRS in symbol 2, data symbol 1 came first and was equalized with
+       the other source's estimates, then added into the combine in each slot of the block.
+     - The scope is mapping type B of 13 symbols with the DMRS first, stated in the interface. A data
+       symbol ahead of its DMRS is a tag error with a stated outcome.
+     - bench ``tag_error``
+   * - R4
+     - low
+     - At 16 repetitions the weight sum reaches 1,048,560 of 1,048,575, and the largest count combined
+       was not stated.
+     - The largest count is 16, the accumulators are sized for it (20-bit weight, 22-bit numerator),
+       and the sums saturate past it.
+     - bench ``repetitions`` (17 repetitions at full-scale input)
+   * - L1
+     - high
+     - Yosys and the platform's gate map tie the ICG test pin to 0. In shift a gated register clocked
+       only when its enable happened to be 1, so chains dropped bits. A gate on the enable alone also
+       kept a synchronously reset register from resetting.
+     - ICG wrappers instantiated in the RTL, with SE on ``scan_en`` and the enable ORed with the unit's
+       reset. Synthesis infers none.
+     - scan shift simulation on the final netlist, bench ``reset_compute`` (reset with the gated units
+       idle)
+   * - L2
+     - high
+     - A new block's first slot of 10 data symbols left symbols 11 and 12 of the old block in the SRAMs,
+       and the next repetition added onto them. A reset in mid-block or at power-up left the sums
+       undefined. The tracker's first reference was 0, whose vectoring angle is arbitrary.
+     - A 12-bit symbol mask in the combiner, cleared by a reset and by a new block, with a cleared
+       symbol read as zero. A reference-valid bit per source in the tracker.
+     - bench ``new_block`` (10-symbol first slot, then a 12-symbol repetition), bench
+       ``reset_compute`` (reset in mid-block), bench ``workload`` (first slot of each source)
+   * - L3
+     - medium
+     - A compute reset just after the ``clk`` side raised its acknowledge cut it to a pulse that
+       ``reg_clk`` caught only sometimes. Otherwise the access was performed twice, so the outcome
+       depended on the phase of the clocks.
+     - The ``clk``-side handshake flops are reset by ``reg_rst_n`` synchronized into ``clk``. A request
+       waits through a compute reset and is performed once after it.
+     - bench ``reset_transfer`` (compute reset in each cycle of a register transfer), bench
+       ``reset_compute``
+   * - L4
+     - medium
+     - ``rst_n`` fell just after an edge while ``re_ready`` stayed high for the next one, so the front
+       end retired a pair that the reset then dropped. A descriptor lost this way shifted all later
+       slots.
+     - Each ready and ``llr_valid`` is its flop ANDed with the raw reset, and that path is bounded with
+       ``set_max_delay`` and a reason. With S3, a lost descriptor drops only its own slot.
+     - bench ``reset_transfer`` (each reset in each cycle relative to valid and ready), the SDC's
+       bounded reset paths
+   * - L5
+     - medium
+     - With ``llr_ready`` low for 4 cycles at the FIFO head the latency read 21 and queued pairs about
+       35, so each backpressure run failed the latency check.
+     - The bound holds with ``llr_ready`` high. Latency is counted without output stall cycles, and
+       slots cut by a reset are left out.
+     - bench ``backpressure`` with the latency assertion on
+   * - B1
+     - high
+     - The step after the MRC (round, a 16x12 complex product with the phasor, round, a 16x12 gain
+       product) took about 1,925 ps of cell delay at SS in LVT against about 1,700 ps in two cycles.
+       In SLVT it left about 140 ps for wires.
+     - The lane forms c = gain x phasor from the register-file output beside the MRC, so one complex
+       product follows the MRC sum. The model uses the same order.
+     - placed timing at SS with scan, clock gates, OCV and uncertainty, with the lane paths in
+       ``runs/``
+   * - B2
+     - medium
+     - The 51,000 cells are counted as placed, and placement adds 1,700 to 4,200 hold buffers at the
+       836 SRAM inputs, about 2,200 scan hold buffers and the clock tree. A reset on each flop added
+       about 8,000 gates. The cell area was also low, which moved the outline from 240 x 120 um to
+       about 254 x 127 um.
+     - Cells are counted at synthesis and after the first placement with repair, and SBG is set on
+       the placed count. Only control state is reset. The combiner has one 128-bit read register. The
+       outline is derived from 9,000 um2 of cells.
+     - cell counts at synthesis and placement in ``runs/``, with the SBG chosen
+   * - S1
+     - high
+     - The lanes conjugated a phasor that already is the correction, which doubled the drift. A source
+       drifting by 0.05 rad per symbol left data symbol 12 off by 1.2 rad. The weight was also
+       multiplied by the conjugated phasor.
+     - c = gain x phasor without conjugate, and the weight is multiplied by the gain only.
+     - bench ``workload`` (+100 Hz source), model test of R1
+   * - S2
+     - medium
+     - The tracker correlated slots of one source whose allocations start at another CRB or symbol.
+       Their sums have no phase relation, so the measured step and the loop state were wrong.
+     - ``k0`` and ``start_symbol`` are stored with each source's reference, and a change makes the
+       slot a first slot.
+     - bench ``k0_sweep``
+   * - S3
+     - high
+     - A compute reset emptied the descriptor queue while the front end went on with its slots. Later
+       slots waited for a descriptor that never came, or used the descriptor of another slot.
+     - ``re_tag`` carries the low four slot bits. After a compute reset the ingest accepts and drops
+       pairs until a DMRS pair 0 matches the head descriptor's slot.
+     - bench ``reset_compute``
+   * - S4
+     - medium
+     - The first slot of a source used the configured initial gain instead of its own noise, so it
+       entered the combine at the wrong ratio. In the stated case the combine lost 4.8 dB.
+     - A first slot starts its noise filter from the slot's DMRS residual and writes its inverse as the
+       gain. The configured gain is used only when that residual is zero.
+     - bench ``workload`` (first slots of each source), bench ``new_block``
+   * - S5
+     - high
+     - ``cfg_req`` was synchronized while address and data came straight from the host, so a write
+       could be performed before its data had arrived in ``clk``.
+     - The fields are captured in ``reg_clk`` flops, the captured request is synchronized, and the
+       held data's crossing is bounded with ``set_max_delay``.
+     - bench ``reset_transfer``, bench ``register_traffic``, the SDC's bounded crossing with
+       sign-off's crossings check
+   * - S6
+     - high
+     - Resets asserted asynchronously reached handshake flops whose neighbours kept running, which
+       could lose a handshake state or perform a false write.
+     - Both edges of each reset pass two flops of the receiving clock before synchronous logic uses
+       them. The raw reset only gates the port handshakes.
+     - bench ``reset_min_length``, bench ``reset_compute``, bench ``reset_register``, sign-off's
+       crossings check
+
+The register file's write-through and collision rules, which the tracker and the register port rely
+on, are covered by its formal proof in ``tests/formal``.

@@ -1,0 +1,162 @@
+Sapodilla-EQ integration
+========================
+
+The modem carries one instance of ``sapodilla_eq`` on the URLLC carrier. It is a flat hard block with
+seven SRAM macros inside, one supply pair (VDD and VSS) and a core of about 254 x 127 um. The outline
+is an estimate until RTL freeze, when it is fixed from the measured synthesis area. The front end and
+the LDPC input buffer connect on the north edge, and the clocks, resets, register host and scan on
+the west edge.
+
+This note lists what the chip must provide and what it gets. Port-level rules are in the interface
+specification and the internals in the design specification.
+
+
+Clocks
+------
+
+- ``clk`` is the compute clock at 983.04 MHz, eight times the sample rate. The front end and the
+  decoder must run their interfaces on the same clock, since the streaming ports are synchronous to it.
+- ``reg_clk`` is the register port clock at 200 MHz. Its phase and source are free, as the block
+  treats it as asynchronous to ``clk``.
+- In scan shift both clocks run at the shift period, with ``scan_en`` and ``test_mode`` at 1.
+
+The periods and uncertainties are in the clock table of the design specification. Both clocks must
+run whenever either reset is asserted, because the block resets synchronously.
+
+
+Resets and sequencing
+---------------------
+
+Both resets are active low and may be asserted and released asynchronously. The minimum lengths are
+under Resets in the interface specification.
+
+At power-up:
+
+#. Start both clocks.
+#. Hold ``rst_n`` and ``reg_rst_n`` low for at least their minimum lengths. They can be released in
+   any order.
+#. Program the registers (see below).
+#. Send the first descriptors, then the first slot.
+
+During operation each reset can be applied alone:
+
+- A compute reset drops the slot in progress and the LLRs not yet transferred, and empties the
+  descriptor queue. The front end continues with its next descriptors and slots, and the block
+  resynchronizes on the first slot whose descriptor it holds. The next slot of each source starts the
+  phase tracking and the combine afresh. The register port keeps working.
+- A register-port reset returns the configuration to its reset values and clears the status. The
+  datapath keeps running. The host must repeat the register programming afterwards.
+
+The front end must apply a compute reset if it has sent a slot out of line with its descriptors (see
+Resynchronization in the interface specification).
+
+
+Pins and budgets
+----------------
+
+The north edge holds the descriptor, RE and LLR buses, west to east, in the front end's and decoder's
+bit order. The west edge holds the clocks, resets, register port and scan pins. The order and counts
+are under Pin order in the interface specification, and the pin file used by the flow is part of the
+hand-off. North pins are planned on M5 and west pins on M4.
+
+The chip's paths to and from each port must fit the budgets of the port table in the interface
+specification, with the driver and load assumed there. ``rst_n`` and ``reg_rst_n`` are asynchronous
+and carry no budget. ``test_mode`` and ``scan_en`` are static in each mode.
+
+
+Front end and decoder
+---------------------
+
+The front end must:
+
+- send one descriptor per slot, in slot order, at least 200 cycles before the slot's DMRS pair 0 (see
+  Descriptor in the interface specification),
+- send each slot as mapping type B of 13 symbols, DMRS first, with the tags and order under Slot
+  sequence in the interface specification,
+- put the slot number's low four bits in ``re_tag`` and ``nsym`` data symbols in each slot.
+
+A late descriptor stalls ``re_ready`` and loses nothing. A pair that breaks the sequence is dropped
+as a tag error and counted in ``STATUS``.
+
+The decoder must:
+
+- take LLR transfers in order, and may hold ``llr_ready`` low for any time,
+- treat a positive LLR as bit value 0 being more likely,
+- keep a transfer with the bypass flag as the LLRs of that slot alone, under its redundancy version,
+- treat a transfer without the flag as the combined LLRs of the transport block up to that slot,
+  which replace those of earlier repetitions of the same RE.
+
+The RE-to-LLR latency and its counting are under Latency and throughput in the interface
+specification.
+
+
+Register programming
+--------------------
+
+After ``reg_rst_n`` is released:
+
+#. Read ``ID`` and check for 0x5A9E0001.
+#. Write ``LOOP`` and ``GAIN_INIT`` if the reset values do not suit the carrier.
+#. Start traffic.
+
+During traffic the host can read ``STATUS`` and ``PHASOR_LAT`` at any time, and a write to either
+clears it for a new count. A change of ``LOOP`` or
+``GAIN_INIT`` applies from the next slot. The register file is written by the tracker at each slot and
+needs no programming. Writing it through ``RF_GAIN`` and ``RF_PHASOR`` is meant for test, and the
+tracker overwrites such entries at the source's next data symbol or slot.
+
+Each access is a four-phase handshake. The host must hold the address and data from the rise of
+``cfg_req`` until ``cfg_ack`` rises, and must drop ``cfg_req`` while ``reg_rst_n`` is low.
+
+
+Power
+-----
+
+The SRAMs and the logic share the block's VDD and VSS. The SRAMs' M4 supply pins are tied to the
+block's grid by stacked vias, so the chip connects nothing to them directly. The block's supply pins
+are its M9 straps, and the chip's grid connects to them from above.
+
+All power figures are estimates. The SRAMs are taken at 2.5 mW per ``fakeram_256x128`` and 1.0 mW
+per ``fakeram7_128x64``, 14.5 mW for the seven, and these figures rest on typical-only views. The
+logic and clock tree are estimated at 12 mW. The block's grid is planned for 30 mW, with a drop under
+10 mV per rail (see Power grid in the design specification). The power on the workload run and the
+static drop on the final layout replace these figures in the runs record. Drops add across levels, so the chip's drop down to the block's
+M9 straps must fit the chip's budget less the block's measured drop.
+
+
+Scan
+----
+
+The block has 16 scan chains. Chain 0 is on ``reg_clk`` and chains 1 to 15 on ``clk``, and the
+synchronizer flops are in none. The chip's test controller drives ``scan_in``, reads ``scan_out`` and
+holds ``scan_en`` and ``test_mode`` at 1 during shift. The chain lengths are those of the final
+netlist.
+
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views from a clean checkout into ``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - final layout of ``sapodilla_eq``
+   * - LEF
+     - abstract with pins and blockages
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+   * - netlist
+     - final Verilog netlist, with scan stitched
+   * - SPEF
+     - parasitics of the final layout at both corners
+   * - SDC
+     - constraints for the ``func`` and ``shift`` modes
+
+The views are built, not committed. The pin file and the runs record come with them. Timing, power,
+area and drop figures come from the runs record in ``runs/``, which gives each run's stage, WNS, TNS,
+hold, overflow, DRC count and area.

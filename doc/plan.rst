@@ -1,0 +1,732 @@
+Sapodilla-EQ design
+===================
+
+Sapodilla-EQ equalizes and combines PDSCH repetitions from two transmission points on the URLLC carrier
+of the handset modem. It is one flat block, ``sapodilla_eq``, in ASAP7, closed at 1017 ps on the
+compute clock (983.04 MHz, eight times the 122.88 Msps sample rate). It holds about 51,000 cells as
+placed and seven SRAM macros.
+
+Each slot is equalized against its own DMRS. Per source and per subband, a tracker measures the phase
+drift from one slot of the source to its next and the noise power of the estimate, so that the
+equalized symbols of all repetitions add coherently with maximum-ratio weights before demapping. The
+ports, handshakes, tags, registers and the outcome of each collision at a port are given in the
+interface specification.
+
+
+Slot and data flow
+------------------
+
+A slot is one DMRS symbol and up to 12 data symbols of 16 RBs, 96 RE pairs each, in 96 cycles a
+symbol. Slots alternate between source 0 and source 1.
+
+#. The ingest checks each pair's tag against the descriptor at the head of its queue (see Slot
+   sequence in the interface specification). It sends DMRS pairs to the estimator and data pairs to
+   the lanes.
+#. During the DMRS symbol the estimator descrambles the DMRS, forms least-squares (LS) estimates,
+   smooths them across frequency and interpolates the odd subcarriers. It writes each subcarrier's
+   estimate and weight to the estimate SRAM of its lane, and streams per-subband estimate sums and
+   residual noise to the tracker.
+#. The tracker correlates each subband's sum with the sum of the same source's previous slot, turns
+   the angle into a phase step per symbol with a PI loop, and writes one phasor and gain per source
+   and subband into the register file for each data symbol.
+#. During the data symbols each MRC lane combines the two antennas with the slot's own estimate,
+   applies the phasor and gain of its subband, and forms the slot's weight.
+#. The combiner adds the slot's numerator and weight to the running sums of the transport block in
+   five SRAMs.
+#. Normalization divides the sum by its weight, and the max-log demapper forms 2 to 8 LLRs per RE,
+   scaled by the combined weight and the descriptor's ``llr_scale``.
+
+The slot's own estimate stays the phase reference. The phasor only removes the drift from the DMRS to
+each data symbol, which differs between the sources, so the two sources' slots add in phase.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 44 14
+
+   * - Unit
+     - Module
+     - Job
+     - Cells (estimate)
+   * - ingest
+     - ``eq_ingest``
+     - port registers, two-entry descriptor queue, tag check, slot sequencer, resynchronization
+     - 1,500
+   * - channel estimator
+     - ``eq_channel_estimator``
+     - Gold sequence with its jump, LS, smoothing, interpolation, weight, subband sums and residual,
+       first-symbol bypass registers
+     - 7,000
+   * - MRC lane (two)
+     - ``eq_mrc_lane``
+     - eight real 12x12 products, phasor and gain products, slot weight
+     - 2 x 7,000
+   * - register file
+     - ``eq_phasor_regfile``
+     - 2 x SBG entries of 36 bits, four read and two write ports, write-through
+     - 6,000
+   * - tracker
+     - ``eq_tracker``, ``eq_cordic``
+     - per-subband references and loop state, correlation, PI loop, noise filter, shared CORDIC
+     - 9,000
+   * - combiner
+     - ``eq_combiner``
+     - bank mapping, read register, accumulate, write-back, symbol mask, combine RV
+     - 3,000
+   * - normalization and demapper (two)
+     - ``eq_demapper``
+     - reciprocal, normalizing product, max-log metrics, LLR scaling
+     - 2 x 4,000
+   * - LLR output
+     - ``eq_llr_output``
+     - LLR FIFO, output register, input credit
+     - 3,000
+   * - register port
+     - ``eq_register_port``
+     - ``reg_clk`` side, handshake crossing, configuration and status registers
+     - 2,000
+
+The sum is about 53,500 cells at synthesis. The 51,000 of the requirements is counted as placed, and
+placement adds hold buffers at the 836 SRAM inputs, scan hold buffers and the clock tree, roughly 10
+to 15%.
+
+SBG, the number of subbands per source, is 16 and can be set from 8 to 24. It scales the register file
+and the tracker's per-subband state by about 700 cells per step of 1, and leaves throughput alone. We
+count cells at the first synthesis and again after the first placement with repair, and set SBG to
+bring the placed count nearest 51,000. If no SBG in range gets there, the planned size is corrected,
+and nothing is padded or cut. Note that the register window of the interface holds 32 entries, so an
+SBG above 16 also needs that window moved.
+
+Only control state is reset (valid bits, counters, pointers, state machines and configuration).
+Datapath flops, SRAMs and the register file are not, which saves about one gate per flop.
+
+
+Pipeline
+--------
+
+The RE path does not stall. Each stage carries a valid bit, and a data pair is accepted only while the
+pairs in flight plus the LLR FIFO's occupancy are fewer than the FIFO's depth. Backpressure from
+``llr_ready`` therefore stops the input and nothing else. Edges are counted from the capture of the
+accepted pair in the port registers (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Edges
+     - Unit
+     - Work
+   * - 0
+     - ingest
+     - port registers for the pair and its tag
+   * - 1
+     - estimator, register file
+     - estimate SRAM read (or the first-symbol bypass registers), register-file read registered at the
+       lane inputs
+   * - 2 to 6
+     - MRC lane
+     - MRC products and antenna sum, with ``c`` = gain x phasor formed beside them, round to 16 bits,
+       product with ``c``, round to 18 bits
+   * - 6 to 8
+     - combiner
+     - SRAM read, read register after the bank multiplexer, add, write-back
+   * - 8 to 11
+     - demapper
+     - leading-one position and reciprocal of the weight
+   * - 11 to 13
+     - demapper
+     - normalizing product and round
+   * - 13 to 15
+     - demapper
+     - max-log metrics, LLR scaling, round
+   * - 16
+     - LLR output
+     - FIFO and output register
+
+A pair accepted at edge 0 is in the output register after edge 16 and transfers at edge 17 when
+``llr_ready`` is high, so the planned latency is 17 cycles. We aim for 16 to 18 against the limit of
+20 (counted as under Latency and throughput in the interface specification). The spare cycles are kept
+for a stage that placed timing may still need.
+
+Each stage is planned to fit one 1017 ps cycle at SS. After about 30 ps of uncertainty and 60 to
+80 ps each for setup and clock-to-output, a stage has roughly 750 ps of logic before wires. That is
+one 12x12 signed product (partial products and compression) or one carry-propagate add of up to about
+24 bits with a little multiplexing. No product is followed by an add or by a rounding in the same
+cycle, and the outputs of each unit are registered.
+
+The LLR FIFO has 24 entries of 112 bits (two LLR lanes and the tag). With ``llr_ready`` high about
+17 pairs are in flight, and two entries are kept in reserve because the ingest sees the credit through
+its ready register, so 24 entries keep the credit from stopping a sustained workload.
+
+Phasor path
+~~~~~~~~~~~
+
+The tracker's work for data symbol 1 of a slot must be in the register file soon after the DMRS
+symbol ends (see Latency and throughput in the interface specification). Subbands finish in order
+while the DMRS symbol streams in, so only the last one or two are in flight after the last DMRS pair.
+From that pair the planned path is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - LS, smoothing, interpolation, subband sums and residual of the last subband
+     - 6
+   * - correlation with the previous slot's sums
+     - 2
+   * - CORDIC vectoring
+     - 7
+   * - PI loop
+     - 2
+   * - CORDIC rotation for data symbol 1
+     - 7
+   * - register-file write
+     - 1
+   * - total
+     - 25
+
+The normalization of the correlation and the 1/28 scaling product fit in the correlation and loop
+cycles as planned. If they need separate cycles, the path is still under 30 cycles against the limit of
+44. The first data pair of subband b reads its entry more than 60 cycles after that entry is written.
+
+
+Arithmetic
+----------
+
+Each narrowing rounds half up and saturates, and the RTL is bit-exact against the reference model,
+which is the reference for all formats. Products and sums ahead of a narrowing are exact. Two
+helpers describe the narrowings::
+
+    rs(x, s, w) = clamp((x + 2^(s-1)) >> s, -2^(w-1), 2^(w-1) - 1)    (s = 0: no shift)
+    ru(x, s, w) = clamp((x + 2^(s-1)) >> s, 0, 2^w - 1)
+
+Here ``>>`` is an arithmetic shift (floor). The other formats in the datapath are 12-bit I and Q,
+12-bit estimates, Q1.11 phasors (2047 is just under 1.0) and 6-bit LLRs.
+
+Channel estimator
+~~~~~~~~~~~~~~~~~
+
+The DMRS sequence is the Gold sequence of 3GPP TS 38.211, section 5.2.1, with ``x1`` started from its
+fixed state and ``x2`` from the descriptor's ``c_init``. Because the sequence counts from CRB 0, DMRS RE
+m of the allocation (subcarrier 2m, lane 0) uses global index ``g = 6 k0 + m``::
+
+    sI = 1 - 2 c(2g)        sQ = 1 - 2 c(2g + 1)
+
+So both m-sequences are advanced by ``1600 + 12 k0`` positions before pair 0 (at most 4,708 for
+``k0`` of 259), and by two positions per DMRS pair after it. The jump engine advances both by 32
+positions a cycle, so the largest jump takes about 150 cycles. The jump of the next slot runs while
+the current slot's data symbols stream in, and it finishes within the descriptor lead of the
+interface (see Descriptor in the interface specification). Until it has finished, the ingest holds ``re_ready``
+low at DMRS pair 0.
+
+For each antenna a, the descrambled pilot, the LS estimate and the smoothed estimate of pair m are::
+
+    pI = yI sI + yQ sQ          pQ = yQ sI - yI sQ                      (14 bits, exact)
+    ls[m] = rs(181 p, 8, 12)                                            (181/256 ~ 1/sqrt 2)
+    sm[m] = rs(ls[m-1] + 2 ls[m] + ls[m+1], 2, 12)   with ls[-1] = ls[0], ls[96] = ls[95]
+
+Note that ``p`` needs 14 bits, because ``y`` at -2048 in both components with both signs negative
+gives 4096. Each component is handled alike. The estimate of subcarrier 2m (lane 0, address m) is
+``sm[m]``. The odd subcarrier 2m+1 (lane 1, address m) is interpolated::
+
+    h = rs(sm[m] + sm[m+1], 1, 12)    for m < 95
+    h = sm[95]                        for m = 95
+
+The weight of the subcarrier is the estimate's power over both antennas::
+
+    wt = ru(h0I^2 + h0Q^2 + h1I^2 + h1Q^2, 8, 16)
+
+The estimate SRAM word of lane L at address m holds ``h0I`` [11:0], ``h0Q`` [23:12], ``h1I`` [35:24],
+``h1Q`` [47:36] and ``wt`` [63:48].
+
+The writes trail the DMRS input by D cycles (planned at 8). Reads of data symbol 1 would meet the last
+D writes, so the estimator keeps the first D words of each lane in registers as well, and symbol 1
+reads those addresses from them. A macro does not see a read and a write in the same cycle.
+
+For the tracker, pair m belongs to subband ``b(m) = floor(m SBG / 96)`` (6 pairs at SBG 16). Per
+subband and antenna the estimator forms the exact sum of the smoothed estimates and the residual
+noise::
+
+    S_b,a = sum over m in b of sm_a[m]                  (17 bits signed per component)
+    r_a[m] = ls_a[m] - sm_a[m]                          (13 bits, exact)
+    N_b = ru(sum over m in b, a and both components of r^2, 6, 16)
+
+Tracker
+~~~~~~~
+
+The tracker keeps, per source s, ``ref_valid``, ``ref_slot`` (8 bits), ``ref_k0`` (9 bits),
+``ref_start`` (4 bits) and ``loop_init``. Per source and subband it keeps the previous slot's sums R
+(4 x 17 bits), the phase step ``est`` and the loop integrator ``integ`` (16-bit signed each, in units
+of 2^-20 of a full turn), and the filtered noise ``nf`` (16-bit unsigned). Angles are 16-bit binary
+angles, with a full turn of 2^16.
+
+A slot of source s is a first slot when any of these holds:
+
+- ``ref_valid[s]`` is 0 (after a compute reset),
+- ``slot - ref_slot[s]`` is not 2 modulo 256,
+- ``k0`` differs from ``ref_k0[s]``,
+- ``start_symbol`` differs from ``ref_start[s]``.
+
+The last two are there because a slot with another first CRB or DMRS symbol has no phase relation to
+the stored sums. In a first slot, for each subband:
+
+- R takes ``S_b`` and ``nf`` takes ``N_b``, the slot's own residual,
+- ``est`` and ``integ`` are cleared and ``loop_init[s]`` is set, so the next measurement starts the
+  loop,
+- all its data symbols get the phasor (2047, 0) and the gain ``inv(nf)``.
+
+``ref_valid``, ``ref_slot``, ``ref_k0`` and ``ref_start`` then take the slot's values. The gain of a
+first slot therefore comes from its own DMRS, and the configured ``init_gain`` is used only when that
+residual is zero.
+
+In a following slot, for each subband, the correlation with the previous slot is taken and
+normalized to 16 bits::
+
+    C = sum over a of conj(R_a) S_a                     (exact, complex)
+    k = smallest value in 0..24 with C_I >> k and C_Q >> k both in 16-bit signed range
+    x = C_I >> k        y = C_Q >> k
+    theta = cordic_vector(x, y)                         (16-bit binary angle)
+    meas = rs(theta x 37449, 16, 16)                    (37449 ~ 2^20 / 28)
+
+The DMRS symbols of one source are 28 symbols apart, so ``meas`` is the phase step per symbol. At
+30 kHz subcarrier spacing they are 1 ms apart, and the step is unambiguous for offsets within
+500 Hz either way. The PI loop then closes on ``meas``::
+
+    loop_init[s] = 1:   est = meas, integ = 0
+    otherwise:          err = meas - est                                     (17 bits)
+                        integ = clamp16(integ + (err >> ki_shift))
+                        est = clamp16(est + (err >> kp_shift) + integ)      (new integ)
+
+The shifts are arithmetic and do not round. The noise filter and the gain follow::
+
+    nf = clamp(nf + ((N_b - nf) >> nf_shift), 0, 65535)      (17-bit signed difference)
+    gain = inv(nf) = init_gain          if nf = 0
+                   = min(4095, f(nf))    otherwise, f(nf) ~ 2^16 / nf
+
+``f`` is defined by the linear mode of the reference model's CORDIC, bit for bit. R then takes
+``S_b``, and ``loop_init[s]`` is cleared after the slot. The gain is the inverse noise power, so the
+combine is maximum-ratio across slots, and the weight carries the combined SNR into the LLR scale.
+
+The phasor of data symbol d (1 to ``nsym``) corrects the drift since the DMRS::
+
+    phi = -((est x d + 8) >> 4)          wrapped to 16 bits, a binary angle
+    (pI, pQ) = cordic_rotate(phi)         Q1.11, angle 0 gives (2047, 0)
+
+The register-file entry ``e = s SBG + b`` holds ``pI`` [11:0], ``pQ`` [23:12] and the gain [35:24].
+The entries of data symbol 1 for all subbands are written within the phasor latency limit. Entry
+(s, b) for symbol d+1 is written after the lanes' last read of subband b in symbol d and before their
+first read of subband b in symbol d+1. We plan to write it when the ingest passes the first pair of
+subband b+1 of symbol d, and the last subband's entry with pair 0 of symbol d+1. The tracker also
+measures the phasor latency of each slot for ``PHASOR_LAT``.
+
+``init_gain`` and the three shifts are taken once per slot, when the slot's DMRS pair 0 is accepted.
+
+CORDIC
+~~~~~~
+
+One pipelined CORDIC serves the tracker in three modes: vectoring for the correlation angle, rotation
+for the phasors and linear for the inverse noise. It has 7 stages of two iterations each, 14
+iterations in all. The reference model fixes its widths, pre-rotation, gain compensation and
+arctangent table, and the RTL copies them. Vectoring returns the binary angle of (x, y) in any
+quadrant. Rotation is scaled so that angle 0 gives (2047, 0), saturated to Q1.11.
+
+Per slot and subband the tracker issues one vectoring, one linear and 12 rotations. At SBG 16 a
+subband finishes each 6 cycles of the DMRS symbol and needs three issues, and during a data symbol
+the 16 rotations for the next symbol take 16 of its 96 cycles, so one CORDIC is enough.
+
+MRC lane
+~~~~~~~~
+
+Each lane takes the RE's two antennas ``y0``, ``y1``, the estimate word (``h0``, ``h1``, ``wt``) and
+the register-file entry (``pI``, ``pQ``, gain)::
+
+    mI = h0I y0I + h0Q y0Q + h1I y1I + h1Q y1Q          (conj(h0) y0 + conj(h1) y1, 26 bits)
+    mQ = h0I y0Q - h0Q y0I + h1I y1Q - h1Q y1I
+    mrc16 = rs(m, 10, 16)
+    c = rs(gain x p, 11, 13)                            (per component, no conjugate)
+    num = rs(mrc16 x c, 12, 18)                         (complex product, exact before rounding)
+    wslot = ru(wt x gain, 12, 16)
+
+The phasor already is the correction exp(-j step d), so it is used as it is. Conjugating it would
+double the drift instead of removing it. The weight takes the gain only, because the phasor has unit
+magnitude. ``c`` is formed from the register-file output while the MRC products are computed, so only
+one complex product follows the MRC sum.
+
+Combiner
+~~~~~~~~
+
+The combiner keeps the running numerator and weight of each RE of the block in five ``fakeram_256x128``
+macros (1,152 words, 16 RBs by 12 data symbols)::
+
+    w = 96 (d - 1) + m          bank = w mod 5          address = w div 5 (at most 230)
+
+A word holds lane 0 in bits [63:0] and lane 1 in [127:64]. Per lane, bits [21:0] are the numerator I,
+[43:22] the numerator Q and [63:44] the weight (unsigned 20 bits). The bank and address are kept as
+running counters checked against the tags. Reads and writes are at most two words apart, so they
+do not meet in one bank. The one 128-bit read register sits after the bank multiplexer, since one bank
+is read per cycle.
+
+A 12-bit symbol mask marks the data symbols that hold sums of the current block. It is cleared by a
+compute reset, by a tag error and at the first data pair of a slot with ``new_block`` set. Bit d-1 is
+set when the slot's symbol d has been written back. A pair of symbol d reads zero when bit d-1 was
+clear at the start of that symbol. A first slot with fewer symbols, or a reset in mid-block, leaves no
+old sums in the combine.
+
+The combine RV is set to the slot's ``rv`` at the first data pair of a slot that has ``new_block`` set,
+or that is the first after a reset or tag error (mask clear and no RV held). A slot with another
+``rv`` is a bypass slot. It neither reads nor writes the SRAMs, the slot's ``num`` and ``wslot`` go to
+the demapper, and its LLRs carry the bypass flag. The sums are::
+
+    numI' = rs(numI + num I, 0, 22)       numQ' alike
+    w' = ru(w + wslot, 0, 20)
+
+The largest number of repetitions combined without saturation is 16, because 16 x 65535 = 1,048,560
+fits in 20 bits (and 16 x 2^17 fits the 22-bit numerator). Past that the sums saturate. The demapper
+gets the new sums of each lane.
+
+Normalization and demapper
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each RE of the lane, with weight ``w`` and numerator ``num``::
+
+    w = 0:  all LLRs are 0
+    e = floor(log2 w)                                     (0 to 19)
+    mant = w << (11 - e)   if e <= 11,   w >> (e - 11)   otherwise  (truncating, 2048 to 4095)
+    r = floor(2^23 / mant)                                (13 bits, 2049 to 4096)
+    xhat = rs(num x r, e, 12)                             (per component, Q2.10, 1.0 = 1024)
+
+The metrics follow the Gray mapping of 3GPP TS 38.211, section 5.1, with ``xI`` and ``xQ`` the two
+components of ``xhat``. They are exact and then taken through ``rs(., 0, 12)``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Modulation
+     - Metrics
+   * - QPSK
+     - b0 = xI, b1 = xQ
+   * - 16QAM
+     - A2 = 648. b0, b1 as QPSK, b2 = A2 - abs(xI), b3 = A2 - abs(xQ)
+   * - 64QAM
+     - A4 = 632, A2 = 316. b0, b1 as QPSK, b2 = A4 - abs(xI), b3 = A4 - abs(xQ),
+       b4 = A2 - abs(A4 - abs(xI)), b5 alike with xQ
+   * - 256QAM
+     - A8 = 628, A4 = 314, A2 = 157. b0, b1 as QPSK, b2 = A8 - abs(xI), b3 = A8 - abs(xQ),
+       b4 = A4 - abs(A8 - abs(xI)), b5 alike with xQ, b6 = A2 - abs(A4 - abs(A8 - abs(xI))),
+       b7 alike with xQ
+
+The constants are the decision thresholds of the normalized constellations at 1.0 = 1024 (for
+example 2/sqrt 10 x 1024 = 648). The LLRs are scaled by the combined weight and the descriptor's
+scale::
+
+    G = ru(w x llr_scale, 10, 12)
+    LLR_k = rs(metric_k x G, 14, 6)
+
+
+Register file
+-------------
+
+The register file holds 2 x SBG entries of 36 bits in flops, without reset. It sits between the two
+lanes, next to the tracker's corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Port
+     - User
+     - Behaviour
+   * - R0
+     - lane 0
+     - combinational from the flops with write-through, registered at the lane input
+   * - R1
+     - lane 1
+     - as R0
+   * - R2
+     - tracker
+     - combinational with write-through
+   * - R3
+     - register port
+     - combinational with write-through
+   * - W0
+     - tracker
+     - one entry per cycle
+   * - W1
+     - register port
+     - one entry per cycle, wins over W0 on the same entry
+
+A read of an entry written in the same cycle returns the new data. Each entry has a clock gate,
+enabled by a W0 or W1 hit.
+
+
+Register port
+-------------
+
+The ``reg_clk`` side captures ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` in ``reg_clk`` flops on the
+edge at which it first sees ``cfg_req`` high with ``cfg_ack`` low, and then raises a request
+flop. Only that flop crosses into ``clk``, through a two-flop synchronizer. The captured fields cross
+as held data, qualified by the synchronized request, so an access cannot be performed before its
+data has arrived. The access is done once in ``clk``, and a ``clk``-side acknowledge flop crosses back
+through two flops into ``reg_clk``, where ``cfg_rdata`` is captured as held data and ``cfg_ack``
+raised.
+
+The ``clk``-side handshake flops, the configuration registers and the status counters are reset by
+``reg_rst_n`` synchronized into ``clk``, not by ``rst_n``. A compute reset alone therefore cannot cut
+an acknowledge short or repeat an access. While the compute domain is in reset, a pending access
+waits and is performed once afterwards.
+
+
+Resets
+------
+
+- ``rst_n`` passes through two ``clk`` flops, for both edges, and becomes ``rst`` (active high,
+  synchronous) for the ``clk``-domain control flops.
+- ``reg_rst_n`` passes through two ``reg_clk`` flops for the ``reg_clk`` side, and through two ``clk``
+  flops for the ``clk``-side handshake, configuration and status.
+- No flop has an asynchronous reset. A raw reset reaches only the synchronizers and the gates of the
+  port handshakes (see Reset gating in the interface specification).
+
+The minimum lengths of the interface cover the synchronizer (two edges) and at least one edge of
+synchronous reset in each domain that the reset clears. The clock gate of a unit is forced on by its
+reset, so a gated unit resets even while idle. ``reg_rst_n`` at its minimum gives the ``clk`` side
+about 20 edges.
+
+A compute reset alone drops everything in flight, empties the descriptor queue, puts the ingest into
+resynchronization, clears ``ref_valid`` of both sources and the combiner's mask and RV, and empties
+the LLR FIFO. A register-port reset alone returns the handshake to idle and the configuration and
+status to their reset values, while the datapath keeps running.
+
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - Mode
+     - Period
+     - Notes
+   * - ``clk``
+     - func
+     - 1.017 ns
+     - compute, everything but the ``reg_clk`` side of the register port
+   * - ``reg_clk``
+     - func
+     - 5.0 ns
+     - register port, asynchronous to ``clk``
+   * - both
+     - shift
+     - 10.0 ns
+     - scan shift, ``scan_en`` and ``test_mode`` at 1
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. No clock group is declared between
+the two functional clocks. Each path between them is a synchronizer input or held data, and each is
+bounded with ``set_max_delay`` of one ``clk`` period, ignoring clock latency, with no hold check. Held
+data is captured no later than the request that qualifies it and is read two synchronizer cycles
+after that request rises, so this bound keeps it stable when it is read. The raw reset paths have
+the bounds given under Reset gating in the interface specification, and the reset inputs of the
+synchronizers are bounded at one ``clk`` period.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper, instantiated in the RTL
+per unit and per wide register group (about 16 flops or more with one enable). The wrapper's enable is
+the group's enable ORed with the unit's synchronous reset, and its test enable (SE) is ``scan_en``.
+Planned gates are the estimator, each lane's stage groups, the tracker's per-subband state, each
+register-file entry, each LLR FIFO entry, the combiner and demappers, and the configuration registers.
+
+Synthesis infers no clock gates. Yosys and the platform's gate map tie the test pin to 0, which would
+make a gated register shift only when its enable happens to be 1. A gate on the enable alone would
+also keep a synchronously reset register from resetting.
+
+Scan
+~~~~
+
+Full scan covers all flops but the synchronizer stages (``sync_stage1`` and ``sync_stage2``), which
+stay out so that each stage feeds only the next one. There are 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``. Chain 0 holds the ``reg_clk`` flops (under 100) and chains 1 to 15 share the
+``clk`` flops (about 540 each of at least 8,000). Chains are stitched by location after global
+placement, which keeps scan wires short, and the scan hold buffers are added in repair. A shift
+through the longest chain takes about 5.4 us at 10 ns.
+
+In ``func`` both clocks run at their functional periods with ``scan_en`` and ``test_mode`` at 0. In
+``shift`` both run at 10 ns with ``scan_en`` and ``test_mode`` at 1, which the constraints use for case
+analysis. A scan shift simulation on the final netlist runs through each chain.
+
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle at 52% starting utilization, counting cells and macros over the core.
+We estimate the cell area at about 9,000 um2: at least 8,000 scan flops of 0.3645 um2 give 2,900 um2,
+and the rest is logic, mostly full adders and XORs. The macros are::
+
+    5 x 16.72 x 84   = 7,022.4 um2      (fakeram_256x128)
+    2 x 16.72 x 21.6 =   722.3 um2      (fakeram7_128x64)
+    total              7,744.7 um2
+
+    core area = (9,000 + 7,744.7) / 0.52 = 32,200 um2
+    width = sqrt(2 x 32,200) = 253.8 um      height = 126.9 um
+
+So the core is about 254 x 127 um (470 rows of 0.27 um). The outline is fixed at RTL freeze from the
+measured synthesis area, with the same utilization and aspect ratio.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+     north: desc | RE lane 0 | RE lane 1 | LLR lane 0 | LLR lane 1
+     +--------------------------------------------------------------+
+     | ingest, estimator   | MRC lanes 0 and 1 | normalization and  |
+     |                     | register file     | demapper, LLR FIFO |
+     |---------------------|  between lanes    |--------------------|
+     | tracker, CORDIC     | estimate SRAMs    | 5 combiner SRAMs   |
+     | register port, CDC  | (2 x 16.7 x 21.6) | (16.7 x 84 each),  |
+     |                     |                   | pins to channels   |
+     +--------------------------------------------------------------+
+     west: clocks, resets, register port, scan
+
+- Data moves west to east along the north half, from the RE pins to the LLR pins. The memories lie
+  south of the logic that uses them.
+- The five combiner SRAMs stand upright along the south edge of the east part, flush with the core
+  edge. Their pins are all on one edge on M4, so none is rotated by 90 degrees. Two mirrored pairs (MY
+  on the west, R0 on the east) face a shared pin channel each, and the fifth (R0) has a separate
+  channel on its west side. Each channel is planned at about 8 um, which leaves room for about five hold
+  buffers per SRAM input. The row is about 106 um wide and 84 um high.
+- The two estimate SRAMs stand upright at the south edge under the lanes, as a mirrored pair with
+  their pins facing a shared channel below the register file.
+- The register file sits between the two lanes, next to the tracker's corner, since its four read
+  ports fan out to both lanes and the tracker.
+- The floorplan script finds the macros by query and places them from these rules, with a halo
+  around each macro.
+- The SRAMs' clock pins join the register tree after clock tree synthesis, so that the macros are not
+  clocked far ahead of the flops.
+
+Pins
+~~~~
+
+The wide interfaces share the north edge in the front end's and decoder's order, and the clocks,
+resets, register port and scan pins are on the west edge (see Pin order in the interface
+specification). That is 298 pins north and 113 west. North pins are planned on M5 and west pins on
+M4. Each bus is spread over the stretch of edge above the unit that takes or drives it, which needs
+far less than the edge length at the M5 pitch of 0.048 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 followpins on the rows, M8 horizontal and M9 vertical straps, and stacked
+vias from the straps down to the followpins and to the SRAMs' M4 supply pins. Signals route on M2 to
+M7, so M8 and M9 carry only power.
+
+The budget is 3% static drop per rail. We take it at the slow corner's 0.63 V, 18.9 mV, which is the
+smaller one, and the current at 0.7 V, which is the larger one. The power figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Power
+     - Source
+   * - five ``fakeram_256x128``
+     - 12.5 mW
+     - 2.5 mW each, typical-only view
+   * - two ``fakeram7_128x64``
+     - 2.0 mW
+     - 1.0 mW each, typical-only view
+   * - logic and clock tree
+     - 12 mW
+     - estimate for 51,000 cells at 983 MHz
+   * - total, with margin
+     - 30 mW
+     - 43 mA per rail at 0.7 V
+
+The densest spot is the combiner SRAM row, 2.5 mW over 16.72 x 84 um, or 2.6 uA/um2. We assume that
+current enters the M9 straps only at the core's north and south edges, which is the worst case. A
+strap of width w at pitch P per net, loaded uniformly over its height H and fed at both ends, drops
+at most::
+
+    dV = J rho P H^2 / (8 w)
+
+The platform gives no resistance for M8 and M9, so we take rho = 0.4 ohm per square, the value of its
+M7 figures (12.5 ohm/um at 0.032 um), as an upper bound. With H = 127 um::
+
+    dV = 2.6e-6 x 0.4 x 127^2 / 8 x (P / w) = 2.1 mV x (P / w)
+
+We choose 2.0 um straps at 8 um pitch per net on both M9 and M8, with VDD and VSS interleaved 4 um
+apart, which gives at most 8.4 mV in M9. The rest is small:
+
+- A via stack from M2 to M9 has seven single cuts, about 81 ohm with the platform's via figures. It
+  feeds 8 um of one followpin pair, about 3 uA, so it drops 0.25 mV.
+- The M1 and M2 followpins (0.018 um each, about 28 ohm/um together) between two straps 8 um apart
+  drop 0.1 mV.
+- The stacks from the straps to the SRAMs' M4 supply stripes (0.768 um pitch per net) carry about
+  16 uA each and drop under 1 mV.
+
+The total is under 10 mV per rail, about half the budget, which leaves room for the power estimate
+and the typical-only SRAM figures. The straps take 50% of M8 and M9. The power-grid check on the
+final layout and the static drop at the workload's power decide.
+
+Timing plan
+~~~~~~~~~~~
+
+- Setup is closed at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF.
+- The SRAMs have a typical view only, so their timing carries a 10% derate.
+- Synthesis maps LVT and RVT first. SLVT is allowed on at most 25% of the cells, for the product
+  trees, the reciprocal and the CORDIC stages.
+- The known long paths are the 12x12 and phasor products, the reciprocal, the register-file read into
+  the lanes, the combiner add after the SRAM read (218 ps clock to output, the bank multiplexer, a
+  22-bit add and saturation, 50 ps setup), and the LLR FIFO pop driven by ``llr_ready``.
+- They are fixed in the RTL before placement, until placed timing at SS with scan, clock gates, OCV
+  and uncertainty is within about 5% of the period.
+
+
+Planned figures
+---------------
+
+These figures are planned and will be replaced by measured values as the RTL and runs settle them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Planned
+     - Measured by
+   * - RE-to-LLR latency
+     - 17 cycles
+     - testbench, ``FIGURE re_latency``
+   * - phasor latency
+     - 25 cycles
+     - testbench, ``FIGURE phasor_latency``
+   * - LLR FIFO depth
+     - 24 entries
+     - RTL parameter, checked by the workload run
+   * - estimate write lag D
+     - 8 cycles
+     - RTL
+   * - cells at synthesis
+     - 53,500
+     - synthesis run
+   * - cells as placed
+     - 51,000 (target)
+     - placement run
+   * - cell area
+     - 9,000 um2
+     - synthesis run, fixes the outline
+   * - block power
+     - 30 mW
+     - power on the workload run

@@ -373,8 +373,8 @@ module eq_channel_estimator
   always_ff @(posedge stats_clk) begin
     for (int k = 0; k < 4; k++) begin
       residual_square[k] <= square(residual[k]);
+      smooth_stats[k] <= smooth[k];
     end
-    smooth_stats <= smooth;
     center_stats <= center_smooth;
     subband_stats <= subband_smooth;
   end
@@ -476,7 +476,9 @@ module eq_channel_estimator
   );
 
   always_ff @(posedge previous_clk) begin
-    previous <= smooth;
+    for (int k = 0; k < 4; k++) begin
+      previous[k] <= smooth[k];
+    end
   end
 
   clock_gate words_gate (
@@ -514,16 +516,17 @@ module eq_channel_estimator
     for (int k = 0; k < 4; k++) begin
       even_square[k] <= square(even[k]);
       odd_square[k] <= square(odd[k]);
+      even_squares_h[k] <= even[k];
+      odd_squares_h[k] <= odd[k];
     end
-    even_squares_h <= even;
-    odd_squares_h <= odd;
     address_squares <= address_words;
   end
 
   // WEIGHT AND WORDS
-  function automatic logic [15:0] weight_of(input logic [22:0] squares [4]);
+  function automatic logic [15:0] weight_of(input logic [22:0] square0, input logic [22:0] square1,
+                                            input logic [22:0] square2, input logic [22:0] square3);
     logic [24:0] total;
-    total = 25'(squares[0]) + 25'(squares[1]) + 25'(squares[2]) + 25'(squares[3]) + 25'd128;
+    total = 25'(square0) + 25'(square1) + 25'(square2) + 25'(square3) + 25'd128;
     return total[24] ? 16'hFFFF : total[23:8];
   endfunction
 
@@ -533,8 +536,10 @@ module eq_channel_estimator
   logic        valid_write;
   logic [6:0]  address_write;
 
-  assign word_even = {weight_of(even_square), even_squares_h[3], even_squares_h[2], even_squares_h[1], even_squares_h[0]};
-  assign word_odd = {weight_of(odd_square), odd_squares_h[3], odd_squares_h[2], odd_squares_h[1], odd_squares_h[0]};
+  assign word_even = {weight_of(even_square[0], even_square[1], even_square[2], even_square[3]),
+                      even_squares_h[3], even_squares_h[2], even_squares_h[1], even_squares_h[0]};
+  assign word_odd = {weight_of(odd_square[0], odd_square[1], odd_square[2], odd_square[3]),
+                     odd_squares_h[3], odd_squares_h[2], odd_squares_h[1], odd_squares_h[0]};
   assign valid_write = valid_squares;
   assign address_write = address_squares;
 

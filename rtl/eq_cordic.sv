@@ -41,6 +41,25 @@ module eq_cordic #(
     return linear ? Z_BITS'(65536 >> i) : arctan[i];
   endfunction
 
+  function automatic vector_t iterate(input vector_t current, input logic [1:0] mode, input int shift);
+    logic positive;
+    logic linear;
+    logic signed [XY_BITS-1:0] x_shift;
+    logic signed [XY_BITS-1:0] y_shift;
+    logic signed [Z_BITS-1:0] angle;
+    vector_t next;
+
+    linear = (mode == LINEAR);
+    positive = (mode == ROTATION) ? !current.z[Z_BITS-1] : current.y[XY_BITS-1];
+    x_shift = current.x >>> shift;
+    y_shift = linear ? 20'sd0 : (current.y >>> shift);
+    angle = step_angle(linear, shift);
+    next.x = positive ? current.x - y_shift : current.x + y_shift;
+    next.y = positive ? current.y + x_shift : current.y - x_shift;
+    next.z = positive ? current.z - angle : current.z + angle;
+    return next;
+  endfunction
+
   // PRE-ROTATION
   logic rotate_flip;
   logic [15:0] rotate_angle;
@@ -94,29 +113,13 @@ module eq_cordic #(
     logic [1:0] mode;
     logic [TAG_BITS-1:0] tag;
     logic [3:0] exponent;
-    vector_t step [3];
+    vector_t first_step;
+    vector_t second_step;
     vector_t value;
 
-    assign step[0] = stage_vector[s];
-
     // two iterations
-    for (genvar k = 0; k < 2; k++) begin : iteration
-      localparam int SHIFT = 2 * s + k;
-      logic positive;
-      logic linear;
-      logic signed [XY_BITS-1:0] x_shift;
-      logic signed [XY_BITS-1:0] y_shift;
-      logic signed [Z_BITS-1:0] angle;
-
-      assign linear = (stage_mode[s] == LINEAR);
-      assign positive = (stage_mode[s] == ROTATION) ? !step[k].z[Z_BITS-1] : step[k].y[XY_BITS-1];
-      assign x_shift = step[k].x >>> SHIFT;
-      assign y_shift = linear ? 20'sd0 : (step[k].y >>> SHIFT);
-      assign angle = step_angle(linear, SHIFT);
-      assign step[k+1].x = positive ? step[k].x - y_shift : step[k].x + y_shift;
-      assign step[k+1].y = positive ? step[k].y + x_shift : step[k].y - x_shift;
-      assign step[k+1].z = positive ? step[k].z - angle : step[k].z + angle;
-    end
+    assign first_step = iterate(stage_vector[s], stage_mode[s], 2 * s);
+    assign second_step = iterate(first_step, stage_mode[s], 2 * s + 1);
 
     clock_gate gate (
       .clk       (clk),
@@ -137,7 +140,7 @@ module eq_cordic #(
       mode <= stage_mode[s];
       tag <= stage_tag[s];
       exponent <= stage_exponent[s];
-      value <= step[2];
+      value <= second_step;
     end
 
     assign stage_valid[s+1] = valid;

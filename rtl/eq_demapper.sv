@@ -73,13 +73,13 @@ module eq_demapper (
   // STAGE 2: RECIPROCAL TABLE
   // floor(2^23 / mantissa) for every 12-bit mantissa with its leading one, built at elaboration.
   // A table replaces the divider because the lookup fits one stage and is exact.
-  typedef logic [12:0] reciprocal_table_t [2048];
+  typedef logic [2048*13-1:0] reciprocal_table_t;  // 13 bits per mantissa
 
   function automatic reciprocal_table_t build_reciprocals();
     reciprocal_table_t table_value;
 
     for (int m = 0; m < 2048; m++) begin
-      table_value[m] = 13'((1 << 23) / (2048 + m));
+      table_value[13*m +: 13] = 13'((1 << 23) / (2048 + m));
     end
     return table_value;
   endfunction
@@ -98,7 +98,7 @@ module eq_demapper (
   logic        [15:0] tag2;
 
   always_ff @(posedge stage_clk[2]) begin
-    reciprocal2 <= RECIPROCALS[mantissa1];
+    reciprocal2 <= RECIPROCALS[13*mantissa1 +: 13];
     exponent2 <= exponent1;
     llr_gain2 <= (gain_round[16:1] > 16'd4095) ? 12'd4095 : gain_round[12:1];
     num_i2 <= num_i1;

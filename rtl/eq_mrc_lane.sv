@@ -84,7 +84,9 @@ module eq_mrc_lane (
   logic        [15:0] tag2;
 
   always_ff @(posedge clk2) begin
-    y2 <= y1;
+    for (int k = 0; k < 4; k++) begin
+      y2[k] <= y1[k];
+    end
     c_product_i2 <= $signed({1'b0, gain1}) * phasor_i1;
     c_product_q2 <= $signed({1'b0, gain1}) * phasor_q1;
     gain2 <= gain1;

@@ -2,7 +2,7 @@
 package eq_pkg;
 
   // SIZING
-  localparam int SBG = 16;                  // subband groups per source
+  localparam int SBG = 8;                   // subband groups per source
   localparam int ENTRIES = 2 * SBG;         // register-file entries
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int PAIRS = 96;                // RE pairs per symbol

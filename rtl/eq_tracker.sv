@@ -88,11 +88,13 @@ module eq_tracker #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_valid <= '{1'b0, 1'b0};
-      ref_slot <= '{8'd0, 8'd0};
-      ref_k0 <= '{9'd0, 9'd0};
-      ref_start <= '{4'd0, 4'd0};
-      loop_init <= '{1'b0, 1'b0};
+      for (int k = 0; k < 2; k++) begin
+        ref_valid[k] <= 1'b0;
+        ref_slot[k] <= 8'd0;
+        ref_k0[k] <= 9'd0;
+        ref_start[k] <= 4'd0;
+        loop_init[k] <= 1'b0;
+      end
       slot_open <= 1'b0;
       slot_source <= 1'b0;
       slot_nsym <= 4'd0;
@@ -256,9 +258,13 @@ module eq_tracker #(
   end
 
   always_ff @(posedge capture_clk) begin
-    capture_sum <= '{sb_sum0_i, sb_sum0_q, sb_sum1_i, sb_sum1_q};
-    capture_reference <= '{signed'(read_reference[16:0]), signed'(read_reference[33:17]),
-                           signed'(read_reference[50:34]), signed'(read_reference[67:51])};
+    capture_sum[0] <= sb_sum0_i;
+    capture_sum[1] <= sb_sum0_q;
+    capture_sum[2] <= sb_sum1_i;
+    capture_sum[3] <= sb_sum1_q;
+    for (int k = 0; k < 4; k++) begin
+      capture_reference[k] <= signed'(read_reference[17*k +: 17]);
+    end
     capture_noise <= sb_noise;
     capture_nf <= read_noise;
     capture_loop <= read_loop;
@@ -541,12 +547,18 @@ module eq_tracker #(
     if (norm_valid) begin
       vector_x <= 16'(correlation_real >>> norm_shift);
       vector_y <= 16'(correlation_imag >>> norm_shift);
-      vector_tag <= '{gain: 12'd0, final_write: norm_last, zero: 1'b0, entry: norm_entry};
+      vector_tag.gain <= 12'd0;
+      vector_tag.final_write <= norm_last;
+      vector_tag.zero <= 1'b0;
+      vector_tag.entry <= norm_entry;
     end
     if (gain_valid) begin
       linear_mantissa <= noise_mantissa;
       linear_exponent <= noise_exponent;
-      linear_tag <= '{gain: 12'd0, final_write: 1'b0, zero: gain_noise == 16'd0, entry: gain_entry};
+      linear_tag.gain <= 12'd0;
+      linear_tag.final_write <= 1'b0;
+      linear_tag.zero <= gain_noise == 16'd0;
+      linear_tag.entry <= gain_entry;
     end
     if (rotate_load) begin
       rotate_angle <= next_rotate_angle;
@@ -741,8 +753,10 @@ module eq_tracker #(
 
   assign rotate_load = update_valid;
   assign next_rotate_angle = angle_new;
-  assign next_rotate_tag = '{gain: context_gain[update_entry[2:0]], final_write: update_last, zero: 1'b0,
-                             entry: update_entry};
+  assign next_rotate_tag.gain = context_gain[update_entry[2:0]];
+  assign next_rotate_tag.final_write = update_last;
+  assign next_rotate_tag.zero = 1'b0;
+  assign next_rotate_tag.entry = update_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -798,7 +812,10 @@ module eq_tracker #(
   assign rewrite_sum = (21'sd7 - rewrite_product) >>> 4;
   assign rewrite_load = rewrite_product_valid;
   assign next_rewrite_angle = 16'(rewrite_sum);
-  assign next_rewrite_tag = '{gain: rewrite_product_gain, final_write: 1'b0, zero: 1'b0, entry: rewrite_product_entry};
+  assign next_rewrite_tag.gain = rewrite_product_gain;
+  assign next_rewrite_tag.final_write = 1'b0;
+  assign next_rewrite_tag.zero = 1'b0;
+  assign next_rewrite_tag.entry = rewrite_product_entry;
 
   // REGISTER FILE WRITE
   assign w0_enable = result_valid && result_mode == ROTATION;

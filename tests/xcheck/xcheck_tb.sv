@@ -92,7 +92,11 @@ module xcheck_tb;
     end
   end
 
+  // +no_compute_reset keeps rst_n high throughout, so the check must fail.
   initial begin
+    if ($test$plusargs("no_compute_reset")) begin
+      rst_n = 1'b1;
+    end
     repeat (RESET_CYCLES) @(posedge clk);
     #300;
     rst_n = 1'b1;
@@ -104,7 +108,7 @@ module xcheck_tb;
     if (unknown_cycles == 0 && busy_in_reset == 0) begin
       $display("PASS xcheck");
     end else begin
-      $display("FAIL xcheck");
+      $fatal(1, "FAIL xcheck");
     end
     $finish;
   end

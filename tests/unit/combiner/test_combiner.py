@@ -12,7 +12,7 @@ from model.fixed import to_signed, to_unsigned  # noqa: E402
 BUILD = ROOT / "build" / "unit_a" / "combiner"
 RTL = [ROOT / "rtl" / "clock_gate.sv", ROOT / "rtl" / "sram_256x128.sv", ROOT / "sim" / "fakeram_256x128.sv",
        ROOT / "rtl" / "eq_combiner.sv"]
-BENCH = [ROOT / "tests" / "unit" / "lane" / "ICGx1_ASAP7_75t_R.sv", Path(__file__).parent / "tb_eq_combiner.sv"]
+BENCH = [ROOT / "sim" / "ICGx1_ASAP7_75t_R.sv", Path(__file__).parent / "tb_eq_combiner.sv"]
 LEAD_EDGE = 4
 IN_EDGE = 6
 OUT_LABEL = 6

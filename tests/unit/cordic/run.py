@@ -53,7 +53,7 @@ def main():
         lines.append(f"{word:016x}")
     (BUILD / "cordic_vectors.hex").write_text("\n".join(lines) + "\n")
 
-    sources = [ROOT / "tests/unit/cordic/ICGx1_ASAP7_75t_R.sv", ROOT / "rtl/clock_gate.sv",
+    sources = [ROOT / "sim/ICGx1_ASAP7_75t_R.sv", ROOT / "rtl/clock_gate.sv",
                ROOT / "rtl/eq_cordic.sv", ROOT / "tests/unit/cordic/cordic_tb.sv"]
     subprocess.run(["verilator", "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                     "-j", "8", "--top-module", "cordic_tb", f"+define+VECTOR_DIR=\"{BUILD}\"",

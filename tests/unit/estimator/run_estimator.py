@@ -187,7 +187,7 @@ def main():
 
     rtl = os.path.join(ROOT, "rtl")
     sources = [os.path.join(rtl, "eq_pkg.sv"), os.path.join(rtl, "clock_gate.sv"),
-               os.path.join(ROOT, "tests", "unit", "ingest", "ICGx1_ASAP7_75t_R.sv"),
+               os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv"),
                os.path.join(rtl, "sram_128x64.sv"), os.path.join(ROOT, "sim", "fakeram7_128x64.sv"),
                os.path.join(rtl, "eq_channel_estimator.sv"), os.path.join(os.path.dirname(__file__), "estimator_tb.sv")]
     subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1",

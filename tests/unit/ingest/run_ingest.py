@@ -167,7 +167,7 @@ def run_variant(seed, sbg):
     rtl = os.path.join(ROOT, "rtl")
     here = os.path.dirname(os.path.abspath(__file__))
     sources = [os.path.join(rtl, "eq_pkg.sv"), os.path.join(rtl, "clock_gate.sv"),
-               os.path.join(here, "ICGx1_ASAP7_75t_R.sv"), os.path.join(rtl, "eq_ingest.sv"),
+               os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv"), os.path.join(rtl, "eq_ingest.sv"),
                os.path.join(here, "ingest_tb.sv")]
     subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1",
                     "--top-module", "ingest_tb", "-DBUILD_DIR=\"%s\"" % build_dir, "-DJUMP_CYCLES=%d" % JUMP_CYCLES, "-DSUBBANDS=%d" % sbg,

@@ -11,7 +11,7 @@ from model.lane import lane_re  # noqa: E402
 
 BUILD = ROOT / "build" / "unit_a" / "lane"
 RTL = [ROOT / "rtl" / "clock_gate.sv", ROOT / "rtl" / "eq_mrc_lane.sv"]
-BENCH = [Path(__file__).parent / "ICGx1_ASAP7_75t_R.sv", Path(__file__).parent / "tb_eq_mrc_lane.sv"]
+BENCH = [ROOT / "sim" / "ICGx1_ASAP7_75t_R.sv", Path(__file__).parent / "tb_eq_mrc_lane.sv"]
 EST_EDGE = 2
 LEAD_EDGE = 4
 OUT_EDGE = 6

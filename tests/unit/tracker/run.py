@@ -164,7 +164,7 @@ def main():
     (build / "tracker_stimulus.hex").write_text("\n".join(lines) + "\n")
     defines = dict(SBG=sbg, CYCLES=len(lines), SLOTS=len(plan), KP=CONFIG["kp_shift"], KI=CONFIG["ki_shift"],
                    NF=CONFIG["nf_shift"], INIT_GAIN=CONFIG["init_gain"], VECTOR_DIR=f'"{build}"')
-    sources = ["tests/unit/cordic/ICGx1_ASAP7_75t_R.sv", "rtl/eq_pkg.sv", "rtl/clock_gate.sv", "rtl/eq_cordic.sv",
+    sources = ["sim/ICGx1_ASAP7_75t_R.sv", "rtl/eq_pkg.sv", "rtl/clock_gate.sv", "rtl/eq_cordic.sv",
                "rtl/eq_tracker.sv", "rtl/eq_phasor_regfile.sv", "tests/unit/tracker/tracker_tb.sv"]
     subprocess.run(["verilator", "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                     "-j", "8", "--top-module", "tracker_tb", "--Mdir", str(build / "obj"), "-o", "tracker_tb"]

@@ -1,4 +1,4 @@
-// Behavioural clock gate cell for simulation.
+// Simulation model of the ASAP7 ICGx1 integrated clock gate.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -6,7 +6,7 @@ module ICGx1_ASAP7_75t_R (
   output logic GCLK
 );
 
-  logic enable_latch;
+  logic enable_latch;  // transparent while CLK is low
 
   always_latch begin
     if (!CLK) begin

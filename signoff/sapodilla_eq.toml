@@ -16,3 +16,54 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# BUILT FILES
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/results/asap7/sapodilla_eq/base/6_final.odb"
+gds = "build/flow/results/asap7/sapodilla_eq/base/6_final.gds"
+
+# SCAN PORT BUDGETS
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "raw reset inputs, synchronised in each domain that they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_port.request", "register_port.acknowledge"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_port.held_write", "register_port.held_word", "register_port.held_wdata", "register_port.read_data"]
+reason = "request fields and read data held still across the handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "resets are held inactive while the chains shift"

@@ -1,0 +1,30 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export TERM=${TERM:-xterm}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export BUILD=${BUILD:-$PWD/build/flow}
+start=$(date +%s)
+
+make place
+make vt-mix
+
+# PLACED DESIGN
+checks=$BUILD/checks
+mkdir -p $checks
+for mode in func signoff_func shift; do
+    CHECK_MODE=$mode CHECK_ODB=$BUILD/placed.odb CHECK_LOG_DIR=$checks \
+        openroad -exit -no_init -threads ${NUM_CORES:-8} scripts/check_placed.tcl > $checks/placed_$mode.log 2>&1 \
+        || { tail -40 $checks/placed_$mode.log; exit 1; }
+    tail -1 $checks/placed_$mode.log
+done
+
+# FLOORPLAN AND SCAN TARGETS
+make check-floorplan
+make check-floorplan-bad
+
+# SIGN-OFF EARLY
+signoff run signoff/sapodilla_eq.toml --early $BUILD/placed.odb
+
+echo "flow part took $(( ($(date +%s) - start) / 60 )) minutes"

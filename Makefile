@@ -1,0 +1,113 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR := /tmp
+
+BUILD ?= $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results/asap7/sapodilla_eq/base
+REPORTS := $(BUILD)/reports/asap7/sapodilla_eq/base
+STAMPS := $(BUILD)/stamps
+
+# The platform sets its own list, so the whole list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+config_section = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk
+
+.PHONY: all synth floorplan place cts route finish ci ci-signoff ci-flow check-floorplan check-floorplan-bad vt-mix layout-image \
+	early clean-flow FORCE
+all: place
+
+# STAGE INPUTS
+# Each stage reruns only when the content of its own inputs changed, whatever their dates.
+hash_synth = cat rtl/*.sv; echo '$(DONT_USE)'; \
+	$(call config_section,DESIGN); $(call config_section,LIBRARIES AND CORNERS); $(call config_section,SYNTHESIS)
+hash_floorplan = cat $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
+	flow/macros.tcl flow/pdn.tcl; $(call config_section,FLOORPLAN)
+hash_place = cat $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl; $(call config_section,PLACEMENT)
+hash_cts = cat $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl; $(call config_section,CLOCK TREE)
+hash_route = cat $(RESULTS)/4_cts.odb flow/layer_rc.tcl; $(call config_section,ROUTING)
+hash_finish = cat $(RESULTS)/5_route.odb
+
+previous_synth :=
+previous_floorplan := synth
+previous_place := floorplan
+previous_cts := place
+previous_route := cts
+previous_finish := route
+
+.SECONDEXPANSION:
+$(STAMPS)/%.hash: FORCE | $$(if $$(previous_$$*),$(STAMPS)/$$(previous_$$*).done)
+	@mkdir -p $(@D)
+	@{ $(hash_$*); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# STAGES
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	ln -sf results/asap7/sapodilla_eq/base/1_2_yosys.v $(BUILD)/synth.v
+	touch $@
+
+# Synthesis reads the constraints only for the clock period, so a change to them restarts here.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	ln -sf results/asap7/sapodilla_eq/base/2_floorplan.odb $(BUILD)/floorplan.odb
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash
+	$(ORFS) do-place
+	ln -sf results/asap7/sapodilla_eq/base/3_place.odb $(BUILD)/placed.odb
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash
+	$(ORFS) do-finish
+	touch $@
+
+synth floorplan place cts route finish: %: $(STAMPS)/%.done
+
+# CHECKS
+check_floorplan = CHECK_ODB=$(BUILD)/placed.odb CHECK_REPORTS=$(REPORTS) openroad -exit -no_init -threads $(NUM_CORES) \
+	scripts/check_floorplan.tcl
+
+vt-mix:
+	python3 scripts/vt_mix.py $(RESULTS)/1_2_yosys.v
+
+check-floorplan:
+	set -o pipefail; $(check_floorplan) | tee $(REPORTS)/check_floorplan.txt
+
+# A flipped combiner bank must make the check fail.
+check-floorplan-bad:
+	if CHECK_CASE=tests/cases/floorplan_flipped_macro.tcl $(check_floorplan) > $(REPORTS)/check_floorplan_bad.txt 2>&1; \
+	then echo "floorplan check passed a flipped macro"; exit 1; fi
+	grep FAIL $(REPORTS)/check_floorplan_bad.txt
+	grep -q "is oriented MX" $(REPORTS)/check_floorplan_bad.txt
+
+layout-image:
+	echo 'read_db $(BUILD)/placed.odb; write_def $(BUILD)/placed.def' | openroad -exit -no_init
+	python3 scripts/layout_image.py $(BUILD)/placed.def $(BUILD)/placed.png
+
+early:
+	signoff run signoff/sapodilla_eq.toml --early $(BUILD)/placed.odb
+
+ci-flow:
+	.ci/flow_part.sh
+
+ci-signoff:
+	signoff run signoff/sapodilla_eq.toml --only lock,design,bench
+
+ci: ci-signoff ci-flow
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,69 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# DESIGN
+export DESIGN_NAME = sapodilla_eq
+export DESIGN_NICKNAME = sapodilla_eq
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/eq_pkg.sv $(filter-out %/eq_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PROJECT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_REPORT_METRICS = 1
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1017
+export SYNTH_MEMORY_MAX_BITS = 32768
+
+# FLOORPLAN
+export CORE_TARGET_UTILIZATION = 52
+export CORE_TARGET_ASPECT = 2
+export CORE_EDGE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export REMOVE_ABC_BUFFERS = 1
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_chains.txt
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 10
+export PLACE_REPAIR_ITERATIONS = 300
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,343 @@
+set project [file normalize [file dirname [info script]]/..]
+read_db $::env(CHECK_ODB)
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+proc um {value} {
+    return [expr {$value / $::dbu}]
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+set settings [dict create]
+set config [open $project/flow/config.mk]
+foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> key value]} {
+        dict set settings $key [string trim $value]
+    }
+}
+close $config
+
+# OUTLINE AND UTILIZATION
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - 2.0) > 0.01} {
+    fail "core is [format %.3f $aspect]:1, not 2:1"
+}
+set sizes [open $::env(CHECK_REPORTS)/floorplan_size.txt]
+set size_report [read $sizes]
+close $sizes
+regexp {utilization_pct (\S+)} $size_report -> start_utilization
+if {abs($start_utilization - 52.0) > 0.5} {
+    fail "starting utilization is $start_utilization%, not 52%"
+}
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour] && ![string match TAPCELL* [$master getName]]} {
+        dict incr flavours $flavour
+        incr cells
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set slvt_share [expr {100.0 * [dict get $flavours SL] / $cells}]
+puts [format "core %.3f x %.3f um, start utilization %s%%, placed utilization %.1f%%" $core_width $core_height \
+    $start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "placed cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict get $flavours L] \
+    [dict get $flavours R] [dict get $flavours SL] $slvt_share]
+if {$slvt_share > 25.0} {
+    fail "SLVT holds [format %.1f $slvt_share]% of the cells, over 25%"
+}
+
+# MACROS AND KEEP-OUTS
+set combiner {}
+set estimate {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} { lappend combiner $inst }
+    if {$master eq "fakeram7_128x64"} { lappend estimate $inst }
+}
+if {[llength $combiner] != 5 || [llength $estimate] != 2} {
+    fail "expected 5 combiner and 2 estimate SRAMs, found [llength $combiner] and [llength $estimate]"
+}
+set boxes {}
+foreach inst [concat $combiner $estimate] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+        fail "$name is oriented [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name leaves the core"
+    }
+    if {([$box xMin] % 48) != 0 || ([$box yMin] % 48) != 0} {
+        fail "$name origin is off the 48 nm track grid"
+    }
+    foreach other $boxes {
+        lassign $other other_name other_box
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail "$name overlaps $other_name"
+        }
+    }
+    lappend boxes [list $name $box]
+}
+foreach inst $combiner {
+    if {[[$inst getBBox] yMin] != [$core yMin]} {
+        fail "[$inst getName] is not flush with the south core edge"
+    }
+    if {[[$inst getBBox] xMin] < [$core xMin] + [$core dx] / 2} {
+        fail "[$inst getName] lies outside the east half"
+    }
+}
+set combiner_left [lsort -integer -index 0 [lmap inst $combiner {list [[$inst getBBox] xMin] [$inst getOrient]}]]
+if {[lmap item $combiner_left {lindex $item 1}] ne {R0 MY R0 MY R0}} {
+    fail "combiner SRAMs from west to east are [lmap item $combiner_left {lindex $item 1}], not R0 MY R0 MY R0"
+}
+set halo [expr {int(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set cell [$inst getBBox]
+    foreach entry $boxes {
+        lassign $entry name box
+        if {[$cell xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$cell xMax] &&
+            [$cell yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$cell yMax]} {
+            fail "[$inst getName] lies inside the keep-out of $name"
+        }
+    }
+}
+
+# PINS
+set north [list desc_valid desc_ready {*}[bus desc_data 68] re_valid re_ready {*}[bus re_tag 16] \
+    {*}[bus re_lane0_data 48] {*}[bus re_lane1_data 48] llr_valid llr_ready {*}[bus llr_tag 16] \
+    {*}[bus llr_lane0_data 48] {*}[bus llr_lane1_data 48]]
+set west [list clk rst_n reg_clk reg_rst_n cfg_req cfg_write {*}[bus cfg_addr 8] {*}[bus cfg_wdata 32] cfg_ack \
+    {*}[bus cfg_rdata 32] test_mode scan_en {*}[bus scan_in 16] {*}[bus scan_out 16]]
+set die [$block getDieArea]
+proc pin_place {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        return {}
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [[$box getTechLayer] getName]]
+}
+set previous -1
+foreach name $north {
+    lassign [pin_place $name] x y layer
+    if {$x eq "" || $y != [$die yMax] && abs($y - [$die yMax]) > 1000} {
+        fail "$name is not on the north edge"
+        continue
+    }
+    if {$x <= $previous} {
+        fail "$name is out of order on the north edge"
+    }
+    set previous $x
+}
+set previous [expr {[$die yMax] + 1}]
+foreach name $west {
+    lassign [pin_place $name] x y layer
+    if {$x eq "" || $x > 1000} {
+        fail "$name is not on the west edge"
+        continue
+    }
+    if {$y >= $previous} {
+        fail "$name is out of order on the west edge"
+    }
+    set previous $y
+}
+set signal_ports [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] eq "SIGNAL" ? $bterm : [continue]}}]
+if {[llength [concat $north $west]] != [llength $signal_ports]} {
+    fail "the design has [llength $signal_ports] signal ports, the pin plan [llength [concat $north $west]]"
+}
+
+# ROUTING LAYERS
+set tech [ord::get_db_tech]
+if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
+    fail "signal layers are [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
+}
+foreach bterm $signal_ports {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level < 2 || $level > 7} {
+                fail "pin [$bterm getName] is on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        fail "no $net_name net"
+        continue
+    }
+    set strap_layers {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || max([$sbox getDX], [$sbox getDY]) < 2 * $dbu} continue
+            set layer [[$sbox getTechLayer] getName]
+            if {$layer ni $strap_layers} { lappend strap_layers $layer }
+        }
+    }
+    if {[lsort $strap_layers] ne {M1 M2 M9}} {
+        fail "$net_name is drawn on [lsort $strap_layers], not M1 M2 M9"
+    }
+}
+
+# SCAN CHAINS
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set next "NULL"
+        foreach candidate [$net getITerms] {
+            if {![$candidate isOutputSignal]} continue
+            foreach input {CLK A} {
+                set pin [[$candidate getInst] findITerm $input]
+                if {$pin ne "NULL"} {
+                    set next [$pin getNet]
+                    break
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+# Repair may have buffered a link, so a link is followed through buffers and inverters.
+proc chain_loads {net depth} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        lappend found [list port [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[chain_loads [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+set chained [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set domains {}
+    set ended 0
+    while {1} {
+        set loads [chain_loads $net 8]
+        set flops [lmap load $loads {expr {[lindex $load 0] eq "flop" ? [lindex $load 1] : [continue]}}]
+        if {[list port "scan_out\[$chain\]"] in $loads} {
+            set ended 1
+        }
+        if {[llength $flops] != 1} {
+            if {[llength $flops] > 1} {
+                fail "chain $chain forks after $length flops"
+            }
+            break
+        }
+        set next [lindex $flops 0]
+        if {[dict exists $chained [$next getName]]} {
+            fail "[$next getName] sits in two chains"
+            break
+        }
+        dict set chained [$next getName] $chain
+        set domain [clock_port [$next findITerm CLK]]
+        if {$domain ni $domains} { lappend domains $domain }
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    if {!$ended} {
+        fail "chain $chain does not end on scan_out\[$chain\]"
+    }
+    set expected [expr {$chain == 0 ? "reg_clk" : "clk"}]
+    if {$domains ne [list $expected]} {
+        fail "chain $chain is clocked by {$domains}, not $expected"
+    }
+    puts "chain $chain: $length flops on $domains"
+}
+proc driven_flops {net depth} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend flops [$inst getName]
+        } elseif {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend flops {*}[driven_flops [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $flops
+}
+set synchronizer {}
+foreach inst [$block getInsts] {
+    if {[string match *sync_stage1* [$inst getName]]} {
+        lappend synchronizer [$inst getName] {*}[driven_flops [[$inst findITerm QN] getNet] 1]
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set sync [expr {[$inst getName] in $synchronizer}]
+    if {[string match SDFH* $master] && ![dict exists $chained [$inst getName]]} {
+        fail "[$inst getName] is in no chain"
+    }
+    if {[string match DFF* $master] && !$sync} {
+        fail "[$inst getName] is not a scan flop"
+    }
+    if {[string match SDF* $master] && $sync} {
+        fail "synchronizer stage [$inst getName] is a scan flop"
+    }
+}
+puts "synchronizer stages kept plain: [llength $synchronizer]"
+
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: pass"

@@ -1,0 +1,91 @@
+set project [file normalize [file dirname [info script]]/..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set mode $::env(CHECK_MODE)
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+# SLOW CORNER VIEWS
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib*]] {
+    read_liberty $lib
+}
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_db $::env(CHECK_ODB)
+
+# CONSTRAINTS
+# Every object that the constraints name must exist, so any warning while they are read fails the check.
+if {$mode eq "signoff_func" || $mode eq "shift"} {
+    set ::env(SIGNOFF_MODE) $mode
+}
+set sdc [expr {$mode eq "shift" ? "shift.sdc" : "func.sdc"}]
+set log_file [file join $::env(CHECK_LOG_DIR) sdc_$mode.log]
+log_begin $log_file
+read_sdc $project/constraints/$sdc
+log_end
+set log [open $log_file]
+foreach line [split [read $log] \n] {
+    if {[regexp {WARNING|ERROR} $line]} {
+        fail "reading $sdc: $line"
+    }
+}
+close $log
+
+# OpenSTA passes no edge through a clock gate whose test enable is held high, so in shift mode the gated
+# registers read as unconstrained. That mode is judged on its constraints alone.
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $log_file.setup
+set log [open $log_file.setup]
+set setup_report [string trim [read $log]]
+close $log
+if {$setup_report ne "" && $mode ne "shift"} {
+    puts $setup_report
+    fail "check_setup in $mode mode is not clean"
+}
+
+if {$mode eq "func"} {
+    # MACRO LEGALITY
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] ||
+            [$box yMax] > [$core yMax]} {
+            fail "[$inst getName] leaves the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            fail "[$inst getName] is not fixed"
+        }
+    }
+    if {[catch {check_placement -verbose} message]} {
+        fail "check_placement: $message"
+    }
+
+    # SUPPLIES
+    set floating {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $floating]} {
+        fail "[llength $floating] supply pins are on no net, first [lrange $floating 0 4]"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            fail "check_power_grid $net: $message"
+        }
+    }
+}
+
+if {$failures} {
+    puts "placed design check ($mode): $failures failures"
+    exit 1
+}
+puts "placed design check ($mode): pass"

@@ -1,0 +1,20 @@
+#!/usr/bin/env python3
+import re
+import sys
+from collections import Counter
+
+SLVT_CAP = 0.25
+
+netlist = open(sys.argv[1]).read()
+masters = re.findall(r"^\s*(\w+_ASAP7_75t_(SL|L|R))\s+\S+\s*\(", netlist, re.MULTILINE)
+flavours = Counter(flavour for _, flavour in masters)
+total = sum(flavours.values())
+
+for flavour, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
+    print(f"{name:5} {flavours[flavour]:7d} {100.0 * flavours[flavour] / max(total, 1):6.2f}%")
+print(f"cells {total:7d}")
+
+share = flavours["SL"] / max(total, 1)
+if share > SLVT_CAP:
+    print(f"FAIL: SLVT share {100 * share:.2f}% is over {100 * SLVT_CAP:.0f}%")
+    sys.exit(1)

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 30 ps uncertainty. Figures that rest on the SRAMs' typical-only
+timing views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um)
+   * - :doc:`trial_placement`
+     - a8508ed, SBG 16
+     - detailed placement with repair
+     - -202.7
+     - -132.1
+     - not timed
+     - not routed
+     - not routed
+     - 139,944 placed (121,308 synthesized)
+     - 301.86 x 150.93

@@ -41,9 +41,9 @@ module eq_channel_estimator
 
   localparam int LAST_PAIR = PAIRS - 1;
 
-  // The last estimate word is written 8 cycles after the last DMRS pair, and data symbol 1 reads
-  // pair a from the macro 2 + a cycles after it, so pairs 0 to 6 of data symbol 1 come from registers.
-  localparam int BYPASS_DEPTH = 7;
+  // The last estimate word is written 10 cycles after the last DMRS pair, and data symbol 1 reads
+  // pair a from the macro 2 + a cycles after it, so pairs 0 to 8 of data symbol 1 come from registers.
+  localparam int BYPASS_DEPTH = 9;
   localparam int BYPASS_INDEX_WIDTH = $clog2(BYPASS_DEPTH);
 
   // SUBBAND BOUNDARIES
@@ -174,118 +174,174 @@ module eq_channel_estimator
     run_x2 <= advance_x2(source_x2, 2);
   end
 
+  // CARRY-SAVE HELPERS
+  function automatic logic [55:0] add3(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    logic [27:0] sum_bits;
+    logic [27:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = {(a[26:0] & b[26:0]) | (a[26:0] & c[26:0]) | (b[26:0] & c[26:0]), 1'b0};
+    return {carry_bits, sum_bits};
+  endfunction
+
+  // A square is built from the magnitude's folded partial products, with the one's complement
+  // magnitude u of a negative x corrected by x^2 = u^2 + 2u + 1. The rows are left in carry-save form.
+  function automatic logic [45:0] square_terms(input logic [11:0] x);
+    logic [10:0]      magnitude;
+    logic [11:0][27:0] rows;
+    logic [7:0][27:0]  first;
+    logic [5:0][27:0]  second;
+    logic [3:0][27:0]  third;
+    logic [2:0][27:0]  fourth;
+    logic [1:0][27:0]  fifth;
+    magnitude = x[10:0] ^ {11{x[11]}};
+    for (int i = 0; i < 11; i++) begin
+      rows[i] = magnitude[i] ? (((28'(magnitude) >> (i + 1)) << (2 * i + 2)) | (28'd1 << (2 * i))) : 28'd0;
+    end
+    rows[11] = x[11] ? {16'd0, magnitude, 1'b1} : 28'd0;
+    {first[1], first[0]} = add3(rows[0], rows[1], rows[2]);
+    {first[3], first[2]} = add3(rows[3], rows[4], rows[5]);
+    {first[5], first[4]} = add3(rows[6], rows[7], rows[8]);
+    {first[7], first[6]} = add3(rows[9], rows[10], rows[11]);
+    {second[1], second[0]} = add3(first[0], first[1], first[2]);
+    {second[3], second[2]} = add3(first[3], first[4], first[5]);
+    second[5:4] = first[7:6];
+    {third[1], third[0]} = add3(second[0], second[1], second[2]);
+    {third[3], third[2]} = add3(second[3], second[4], second[5]);
+    {fourth[1], fourth[0]} = add3(third[0], third[1], third[2]);
+    fourth[2] = third[3];
+    {fifth[1], fifth[0]} = add3(fourth[0], fourth[1], fourth[2]);
+    return {fifth[1][22:0], fifth[0][22:0]};
+  endfunction
+
+  // Nine rows to two, the last row arriving latest.
+  function automatic logic [55:0] compress9(input logic [8:0][27:0] rows);
+    logic [5:0][27:0] first;
+    logic [3:0][27:0] second;
+    logic [2:0][27:0] third;
+    {first[1], first[0]} = add3(rows[0], rows[1], rows[2]);
+    {first[3], first[2]} = add3(rows[3], rows[4], rows[5]);
+    {first[5], first[4]} = add3(rows[6], rows[7], rows[8]);
+    {second[1], second[0]} = add3(first[0], first[1], first[2]);
+    {second[3], second[2]} = add3(first[3], first[4], first[5]);
+    {third[1], third[0]} = add3(second[0], second[1], second[2]);
+    third[2] = second[3];
+    return add3(third[0], third[1], third[2]);
+  endfunction
+
   // VALID PIPELINE
-  logic       valid_scaled;
+  logic       valid_descrambled;
   logic       valid_ls;
   logic       valid_smooth;
   logic       flush_smooth;
   logic       valid_stats;
   logic       valid_pair;
+  logic       valid_total;
   logic       valid_words;
   logic       flush_words;
   logic       valid_squares;
+  logic       valid_weight;
+  logic       valid_write;
   logic       smooth_event;
   logic       words_event;
 
-  logic [6:0] pair_scaled;
+  logic [6:0] pair_descrambled;
   logic [6:0] pair_ls;
   logic [6:0] center_smooth;
   logic [6:0] center_stats;
   logic [6:0] address_words;
   logic [6:0] address_squares;
+  logic [6:0] address_weight;
+  logic [6:0] address_write;
 
   assign smooth_event = (valid_ls & pair_ls != 7'd0) | flush_smooth;
   assign words_event = (valid_smooth & center_smooth != 7'd0) | flush_words;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_scaled <= 1'b0;
+      valid_descrambled <= 1'b0;
       valid_ls <= 1'b0;
       valid_smooth <= 1'b0;
       flush_smooth <= 1'b0;
       valid_stats <= 1'b0;
       valid_pair <= 1'b0;
+      valid_total <= 1'b0;
       valid_words <= 1'b0;
       flush_words <= 1'b0;
       valid_squares <= 1'b0;
+      valid_weight <= 1'b0;
+      valid_write <= 1'b0;
     end else begin
-      valid_scaled <= dmrs_valid;
-      valid_ls <= valid_scaled;
+      valid_descrambled <= dmrs_valid;
+      valid_ls <= valid_descrambled;
       valid_smooth <= smooth_event;
       flush_smooth <= valid_ls & pair_ls == LAST_PAIR[6:0];
       valid_stats <= valid_smooth;
       valid_pair <= valid_stats;
+      valid_total <= valid_pair;
       valid_words <= words_event;
       flush_words <= valid_smooth & center_smooth == LAST_PAIR[6:0];
       valid_squares <= valid_words;
+      valid_weight <= valid_squares;
+      valid_write <= valid_weight;
     end
   end
 
-  // SCALED SAMPLES
+  // DESCRAMBLE
   logic signed [11:0] y [4];
-  logic signed [19:0] scaled [4];
-  logic               chip_i_scaled;
-  logic               chip_q_scaled;
-  logic               scaled_clk;
+  logic signed [13:0] descrambled [4];
+  logic               descrambled_clk;
 
   assign y[0] = dmrs_data[11:0];
   assign y[1] = dmrs_data[23:12];
   assign y[2] = dmrs_data[35:24];
   assign y[3] = dmrs_data[47:36];
 
-  clock_gate scaled_gate (
+  clock_gate descrambled_gate (
     .clk       (clk),
     .enable    (dmrs_valid | rst),
     .scan_en   (scan_en),
-    .gated_clk (scaled_clk)
+    .gated_clk (descrambled_clk)
   );
 
-  // The 181 product is taken before descrambling, so that the sign changes and the
-  // rounding share one adder in the next cycle.
-  always_ff @(posedge scaled_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      scaled[k] <= 20'(y[k]) * 20'sd181;
+  // A sign change is a one's complement here, and both carry-ins go in as a third operand.
+  always_ff @(posedge descrambled_clk) begin
+    for (int a = 0; a < 2; a++) begin
+      descrambled[2 * a] <= (14'(y[2 * a]) ^ {14{chip_i}}) + (14'(y[2 * a + 1]) ^ {14{chip_q}})
+                            + 14'({chip_i & chip_q, chip_i ^ chip_q});
+      descrambled[2 * a + 1] <= (14'(y[2 * a + 1]) ^ {14{chip_i}}) + (14'(y[2 * a]) ^ {14{~chip_q}})
+                                + 14'({chip_i & ~chip_q, chip_i ^ ~chip_q});
     end
-    chip_i_scaled <= chip_i;
-    chip_q_scaled <= chip_q;
-    pair_scaled <= dmrs_pair;
+    pair_descrambled <= dmrs_pair;
   end
 
-  // DESCRAMBLE AND LEAST-SQUARES ROUNDING
-  function automatic logic signed [11:0] descramble_round(input logic signed [19:0] first, input logic negate_first,
-                                                           input logic signed [19:0] second, input logic negate_second);
-    logic signed [19:0] first_term;
-    logic signed [19:0] second_term;
-    logic signed [21:0] total;
-    logic signed [21:0] rounded;
-    first_term = negate_first ? ~first : first;
-    second_term = negate_second ? ~second : second;
-    total = 22'(first_term) + 22'(second_term) + 22'(negate_first) + 22'(negate_second) + 22'sd128;
-    rounded = total >>> 8;
-    if (rounded > 22'sd2047) begin
-      return 12'sd2047;
-    end else if (rounded < -22'sd2048) begin
-      return -12'sd2048;
-    end
-    return rounded[11:0];
-  endfunction
-
+  // LEAST-SQUARES PRODUCT AND ROUNDING
+  // Saturation is decided from the descrambled sum, in parallel with the product: the rounded
+  // value exceeds 2047 exactly when p >= 2896 and falls below -2048 exactly when p <= -2898.
   logic signed [11:0] ls [4];
   logic               ls_clk;
 
   clock_gate ls_gate (
     .clk       (clk),
-    .enable    (valid_scaled | rst),
+    .enable    (valid_descrambled | rst),
     .scan_en   (scan_en),
     .gated_clk (ls_clk)
   );
 
   always_ff @(posedge ls_clk) begin
-    for (int a = 0; a < 2; a++) begin
-      ls[2 * a] <= descramble_round(scaled[2 * a], chip_i_scaled, scaled[2 * a + 1], chip_q_scaled);
-      ls[2 * a + 1] <= descramble_round(scaled[2 * a + 1], chip_i_scaled, scaled[2 * a], ~chip_q_scaled);
+    for (int k = 0; k < 4; k++) begin
+      logic signed [21:0] wide;
+      logic signed [21:0] total;
+      wide = 22'(descrambled[k]);
+      total = (wide <<< 7) + (wide <<< 5) + (wide <<< 4) + (wide <<< 2) + wide + 22'sd128;
+      if (descrambled[k] >= 14'sd2896) begin
+        ls[k] <= 12'sd2047;
+      end else if (descrambled[k] <= -14'sd2898) begin
+        ls[k] <= -12'sd2048;
+      end else begin
+        ls[k] <= total[19:8];
+      end
     end
-    pair_ls <= pair_scaled;
+    pair_ls <= pair_descrambled;
   end
 
   // SMOOTHING WINDOW
@@ -335,26 +391,9 @@ module eq_channel_estimator
     center_smooth <= flush_smooth ? LAST_PAIR[6:0] : pair_ls - 7'd1;
   end
 
-  // SUM OF TWO SQUARES
-  // A square is built from the magnitude's folded partial products, with the one's complement
-  // magnitude u of a negative x corrected by x^2 = u^2 + 2u + 1. This halves the product tree.
-  function automatic logic [22:0] square(input logic [11:0] x);
-    logic [10:0] magnitude;
-    logic [23:0] total;
-    magnitude = x[10:0] ^ {11{x[11]}};
-    total = '0;
-    for (int i = 0; i < 11; i++) begin
-      total = total + (24'(magnitude[i]) << (2 * i));
-      for (int j = i + 1; j < 11; j++) begin
-        total = total + (24'(magnitude[i] & magnitude[j]) << (i + j + 1));
-      end
-    end
-    total = total + (x[11] ? {12'd0, magnitude, 1'b1} : 24'd0);
-    return total[22:0];
-  endfunction
-
   // RESIDUAL SQUARES
-  logic        [22:0] residual_square [4];
+  logic        [22:0] residual_sum [4];
+  logic        [22:0] residual_carry [4];
   logic signed [11:0] smooth_stats [4];
   logic        [4:0]  subband_count;
   logic        [4:0]  subband_stats;
@@ -372,7 +411,7 @@ module eq_channel_estimator
 
   always_ff @(posedge stats_clk) begin
     for (int k = 0; k < 4; k++) begin
-      residual_square[k] <= square(residual[k]);
+      {residual_carry[k], residual_sum[k]} <= square_terms(residual[k]);
       smooth_stats[k] <= smooth[k];
     end
     center_stats <= center_smooth;
@@ -387,9 +426,12 @@ module eq_channel_estimator
     end
   end
 
-  // SUBBAND SUMS AND PAIR RESIDUAL POWER
+  // SUBBAND SUMS AND RESIDUAL POWER
+  // The residual power is accumulated in carry-save form and resolved one stage later. The
+  // accumulator starts at 32, the rounding offset of the final shift by 6.
   logic signed [16:0] sum [4];
-  logic        [24:0] pair_noise;
+  logic        [27:0] noise_sum;
+  logic        [27:0] noise_carry;
   logic        [6:0]  center_pair;
   logic        [4:0]  subband_pair;
   logic               pair_clk;
@@ -402,39 +444,66 @@ module eq_channel_estimator
   );
 
   always_ff @(posedge pair_clk) begin
+    logic [9:0][27:0] rows;
+    logic [6:0][27:0] first;
+    logic [4:0][27:0] second;
+    logic [3:0][27:0] third;
+    logic [2:0][27:0] fourth;
     for (int k = 0; k < 4; k++) begin
       if (SUBBAND_FIRST[center_stats]) begin
         sum[k] <= 17'(smooth_stats[k]);
       end else begin
         sum[k] <= sum[k] + 17'(smooth_stats[k]);
       end
+      rows[2 * k] = 28'(residual_sum[k]);
+      rows[2 * k + 1] = 28'(residual_carry[k]);
     end
-    pair_noise <= 25'(residual_square[0]) + 25'(residual_square[1]) + 25'(residual_square[2]) + 25'(residual_square[3]);
+    rows[8] = SUBBAND_FIRST[center_stats] ? 28'd32 : noise_sum;
+    rows[9] = SUBBAND_FIRST[center_stats] ? 28'd0 : noise_carry;
+    {first[1], first[0]} = add3(rows[0], rows[1], rows[2]);
+    {first[3], first[2]} = add3(rows[3], rows[4], rows[5]);
+    {first[5], first[4]} = add3(rows[6], rows[7], rows[8]);
+    first[6] = rows[9];
+    {second[1], second[0]} = add3(first[0], first[1], first[2]);
+    {second[3], second[2]} = add3(first[3], first[4], first[5]);
+    second[4] = first[6];
+    {third[1], third[0]} = add3(second[0], second[1], second[2]);
+    third[3:2] = second[4:3];
+    {fourth[1], fourth[0]} = add3(third[0], third[1], third[2]);
+    fourth[2] = third[3];
+    {noise_carry, noise_sum} <= add3(fourth[0], fourth[1], fourth[2]);
     center_pair <= center_stats;
     subband_pair <= subband_stats;
   end
 
-  // RESIDUAL POWER AND SUBBAND OUTPUT
-  logic [27:0] noise_sum;
-  logic [27:0] noise_next;
-  logic        noise_clk;
-  logic        subband_done;
-  logic        output_clk;
+  // SUBBAND TOTALS
+  logic signed [16:0] sum_total [4];
+  logic        [27:0] noise_total;
+  logic        [6:0]  center_total;
+  logic        [4:0]  subband_total;
+  logic               total_clk;
 
-  // The accumulator starts at 32, the rounding offset of the final shift by 6.
-  assign noise_next = (SUBBAND_FIRST[center_pair] ? 28'd32 : noise_sum) + 28'(pair_noise);
-  assign subband_done = valid_pair & SUBBAND_LAST[center_pair];
-
-  clock_gate noise_gate (
+  clock_gate total_gate (
     .clk       (clk),
     .enable    (valid_pair | rst),
     .scan_en   (scan_en),
-    .gated_clk (noise_clk)
+    .gated_clk (total_clk)
   );
 
-  always_ff @(posedge noise_clk) begin
-    noise_sum <= noise_next;
+  always_ff @(posedge total_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      sum_total[k] <= sum[k];
+    end
+    noise_total <= noise_sum + noise_carry;
+    center_total <= center_pair;
+    subband_total <= subband_pair;
   end
+
+  // SUBBAND OUTPUT
+  logic subband_done;
+  logic output_clk;
+
+  assign subband_done = valid_total & SUBBAND_LAST[center_total];
 
   clock_gate output_gate (
     .clk       (clk),
@@ -444,13 +513,13 @@ module eq_channel_estimator
   );
 
   always_ff @(posedge output_clk) begin
-    sb_index <= subband_pair;
-    sb_last <= subband_pair == 5'(SUBBANDS - 1);
-    sb_sum0_i <= sum[0];
-    sb_sum0_q <= sum[1];
-    sb_sum1_i <= sum[2];
-    sb_sum1_q <= sum[3];
-    sb_noise <= noise_next[27:22] != 6'd0 ? 16'hFFFF : noise_next[21:6];
+    sb_index <= subband_total;
+    sb_last <= subband_total == 5'(SUBBANDS - 1);
+    sb_sum0_i <= sum_total[0];
+    sb_sum0_q <= sum_total[1];
+    sb_sum1_i <= sum_total[2];
+    sb_sum1_q <= sum_total[3];
+    sb_noise <= noise_total[27:22] != 6'd0 ? 16'hFFFF : noise_total[21:6];
   end
 
   always_ff @(posedge clk) begin
@@ -499,11 +568,11 @@ module eq_channel_estimator
   end
 
   // WEIGHT SQUARES
-  logic signed [11:0] even_squares_h [4];
-  logic signed [11:0] odd_squares_h [4];
-  logic        [22:0] even_square [4];
-  logic        [22:0] odd_square [4];
-  logic               squares_clk;
+  logic [47:0]       even_squares_h;
+  logic [47:0]       odd_squares_h;
+  logic [3:0][45:0]  even_terms;
+  logic [3:0][45:0]  odd_terms;
+  logic              squares_clk;
 
   clock_gate squares_gate (
     .clk       (clk),
@@ -514,34 +583,82 @@ module eq_channel_estimator
 
   always_ff @(posedge squares_clk) begin
     for (int k = 0; k < 4; k++) begin
-      even_square[k] <= square(even[k]);
-      odd_square[k] <= square(odd[k]);
-      even_squares_h[k] <= even[k];
-      odd_squares_h[k] <= odd[k];
+      even_terms[k] <= square_terms(even[k]);
+      odd_terms[k] <= square_terms(odd[k]);
     end
+    even_squares_h <= {even[3], even[2], even[1], even[0]};
+    odd_squares_h <= {odd[3], odd[2], odd[1], odd[0]};
     address_squares <= address_words;
   end
 
-  // WEIGHT AND WORDS
-  function automatic logic [15:0] weight_of(input logic [22:0] square0, input logic [22:0] square1,
-                                            input logic [22:0] square2, input logic [22:0] square3);
-    logic [24:0] total;
-    total = 25'(square0) + 25'(square1) + 25'(square2) + 25'(square3) + 25'd128;
-    return total[24] ? 16'hFFFF : total[23:8];
+  // WEIGHT SUM IN CARRY-SAVE FORM
+  function automatic logic [49:0] weight_terms(input logic [3:0][45:0] terms);
+    logic [8:0][27:0] rows;
+    logic [55:0]      reduced;
+    logic [45:0]      term;
+    for (int k = 0; k < 4; k++) begin
+      term = terms[k];
+      rows[2 * k] = 28'(term[22:0]);
+      rows[2 * k + 1] = 28'(term[45:23]);
+    end
+    rows[8] = 28'd128;
+    reduced = compress9(rows);
+    return {reduced[52:28], reduced[24:0]};
   endfunction
 
-  // The write data goes from the weight adder straight to the macros to save a cycle on the last write.
+  logic [47:0] even_weight_h;
+  logic [47:0] odd_weight_h;
+  logic [49:0] even_weight_terms;
+  logic [49:0] odd_weight_terms;
+  logic        weight_clk;
+
+  clock_gate weight_gate (
+    .clk       (clk),
+    .enable    (valid_squares | rst),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    even_weight_terms <= weight_terms(even_terms);
+    odd_weight_terms <= weight_terms(odd_terms);
+    even_weight_h <= even_squares_h;
+    odd_weight_h <= odd_squares_h;
+    address_weight <= address_squares;
+  end
+
+  // WEIGHT TOTAL
+  logic [47:0] even_write_h;
+  logic [47:0] odd_write_h;
+  logic [16:0] even_weight_total;
+  logic [16:0] odd_weight_total;
+  logic        write_clk;
+
+  clock_gate write_gate (
+    .clk       (clk),
+    .enable    (valid_weight | rst),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    logic [24:0] even_total;
+    logic [24:0] odd_total;
+    even_total = even_weight_terms[49:25] + even_weight_terms[24:0];
+    odd_total = odd_weight_terms[49:25] + odd_weight_terms[24:0];
+    even_weight_total <= even_total[24:8];
+    odd_weight_total <= odd_total[24:8];
+    even_write_h <= even_weight_h;
+    odd_write_h <= odd_weight_h;
+    address_write <= address_weight;
+  end
+
+  // WORDS
   logic [63:0] word_even;
   logic [63:0] word_odd;
-  logic        valid_write;
-  logic [6:0]  address_write;
 
-  assign word_even = {weight_of(even_square[0], even_square[1], even_square[2], even_square[3]),
-                      even_squares_h[3], even_squares_h[2], even_squares_h[1], even_squares_h[0]};
-  assign word_odd = {weight_of(odd_square[0], odd_square[1], odd_square[2], odd_square[3]),
-                     odd_squares_h[3], odd_squares_h[2], odd_squares_h[1], odd_squares_h[0]};
-  assign valid_write = valid_squares;
-  assign address_write = address_squares;
+  assign word_even = {even_weight_total[16] ? 16'hFFFF : even_weight_total[15:0], even_write_h};
+  assign word_odd = {odd_weight_total[16] ? 16'hFFFF : odd_weight_total[15:0], odd_write_h};
 
   // FIRST-SYMBOL BYPASS REGISTERS
   logic [127:0] bypass [BYPASS_DEPTH];
@@ -565,9 +682,9 @@ module eq_channel_estimator
   end
 
   // ESTIMATE MEMORIES
-  logic       bypass_hit;
-  logic       memory_read;
-  logic [6:0] memory_address;
+  logic        bypass_hit;
+  logic        memory_read;
+  logic [6:0]  memory_address;
   logic [63:0] memory_even;
   logic [63:0] memory_odd;
 
@@ -593,20 +710,21 @@ module eq_channel_estimator
     .read_data  (memory_odd)
   );
 
-  // BYPASS READ
-  logic         bypass_read;
+  // ESTIMATE OUTPUT
+  // The macro output is only valid in the cycle after a read, so the output register captures it
+  // there, after the bypass multiplexer.
+  logic                          bypass_read;
+  logic                          memory_done;
   logic [BYPASS_INDEX_WIDTH-1:0] bypass_index;
-  logic         bypass_select;
-  logic [127:0] bypass_word;
-  logic         bypass_word_clk;
+  logic                          estimate_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bypass_read <= 1'b0;
-      bypass_select <= 1'b0;
+      memory_done <= 1'b0;
     end else begin
       bypass_read <= read_valid & bypass_hit;
-      bypass_select <= bypass_read;
+      memory_done <= memory_read;
     end
   end
 
@@ -614,18 +732,20 @@ module eq_channel_estimator
     bypass_index <= read_pair[BYPASS_INDEX_WIDTH-1:0];
   end
 
-  clock_gate bypass_word_gate (
+  clock_gate estimate_gate (
     .clk       (clk),
-    .enable    (bypass_read | rst),
+    .enable    (bypass_read | memory_done | rst),
     .scan_en   (scan_en),
-    .gated_clk (bypass_word_clk)
+    .gated_clk (estimate_clk)
   );
 
-  always_ff @(posedge bypass_word_clk) begin
-    bypass_word <= bypass[bypass_index];
+  always_ff @(posedge estimate_clk) begin
+    if (bypass_read) begin
+      {est_lane1, est_lane0} <= bypass[bypass_index];
+    end else begin
+      est_lane0 <= memory_even;
+      est_lane1 <= memory_odd;
+    end
   end
-
-  assign est_lane0 = bypass_select ? bypass_word[63:0] : memory_even;
-  assign est_lane1 = bypass_select ? bypass_word[127:64] : memory_odd;
 
 endmodule

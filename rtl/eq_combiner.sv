@@ -11,9 +11,9 @@ module eq_combiner (
   input  logic        tag_error,
 
   // LANE OUTPUTS
-  input  logic        lead_valid,    // lane 0, edge 4
+  input  logic        lead_valid,    // lane 0, edge 5
   input  logic [15:0] lead_tag,
-  input  logic        in_valid,      // edge 6
+  input  logic        in_valid,      // edge 7
   input  logic [15:0] in_tag,
   input  logic [17:0] in_lane0_num_i,
   input  logic [17:0] in_lane0_num_q,
@@ -22,7 +22,7 @@ module eq_combiner (
   input  logic [17:0] in_lane1_num_q,
   input  logic [15:0] in_lane1_weight,
 
-  // SUMS, EDGE 7
+  // SUMS, EDGE 8
   output logic        out_valid,
   output logic [15:0] out_tag,
   output logic [21:0] out_lane0_num_i,
@@ -36,11 +36,12 @@ module eq_combiner (
 
   localparam int BANKS = 5;
   localparam int LAST_PAIR = 95;
+  localparam int LEAD_EDGE = 5;
 
   // SLOT CONTROL ALIGNMENT
   // The edge-0 pulses are delayed to the lead stage, so mask and RV changes keep the order of the pair stream.
-  logic [3:0] start_delay;
-  logic [3:0] error_delay;
+  logic [LEAD_EDGE-1:0] start_delay;
+  logic [LEAD_EDGE-1:0] error_delay;
   logic       slot_start;
   logic       error_clear;
 
@@ -49,13 +50,13 @@ module eq_combiner (
       start_delay <= '0;
       error_delay <= '0;
     end else begin
-      start_delay <= {start_delay[2:0], slot_data_start};
-      error_delay <= {error_delay[2:0], tag_error};
+      start_delay <= {start_delay[LEAD_EDGE-2:0], slot_data_start};
+      error_delay <= {error_delay[LEAD_EDGE-2:0], tag_error};
     end
   end
 
-  assign slot_start = start_delay[3] & lead_valid;
-  assign error_clear = error_delay[3];
+  assign slot_start = start_delay[LEAD_EDGE-1] & lead_valid;
+  assign error_clear = error_delay[LEAD_EDGE-1];
 
   // MASK, RV AND WORD COUNTERS
   logic [11:0]      mask;
@@ -115,9 +116,8 @@ module eq_combiner (
   end
 
   // READ AND WRITE-BACK CONTROL
-  logic             read5;
+  logic             lead5;
   logic             use_old5;
-  logic             use_old6;
   logic             bypass5;
   logic             bypass6;
   logic [BANKS-1:0] bank5;
@@ -130,11 +130,11 @@ module eq_combiner (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read5 <= 1'b0;
+      lead5 <= 1'b0;
       write_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      read5 <= read_now;
+      lead5 <= lead_valid;
       write_valid <= in_valid & !bypass6;
       out_valid <= in_valid;
     end
@@ -145,7 +145,6 @@ module eq_combiner (
     bypass5 <= bypass_now;
     bank5 <= bank_now;
     address5 <= address_now;
-    use_old6 <= use_old5;
     bypass6 <= bypass5;
     bank6 <= bank5;
     address6 <= address5;
@@ -177,6 +176,7 @@ module eq_combiner (
   end
 
   // READ REGISTER
+  // A word that starts afresh loads zero here, so no multiplexer sits between this register and the adders.
   logic         read_clk;
   logic [127:0] read_select;
   logic [127:0] read_data;
@@ -188,14 +188,13 @@ module eq_combiner (
     end
   end
 
-  clock_gate read_gate (.clk(clk), .enable(read5 | rst), .scan_en(scan_en), .gated_clk(read_clk));
+  clock_gate read_gate (.clk(clk), .enable(lead5 | rst), .scan_en(scan_en), .gated_clk(read_clk));
 
   always_ff @(posedge read_clk) begin
-    read_data <= read_select;
+    read_data <= use_old5 ? read_select : 128'd0;
   end
 
   // ACCUMULATE
-  logic [127:0] old_data;
   logic signed [22:0] sum_i [2];
   logic signed [22:0] sum_q [2];
   logic        [20:0] sum_weight [2];
@@ -203,14 +202,12 @@ module eq_combiner (
   logic signed [21:0] clamp_q [2];
   logic        [19:0] clamp_weight [2];
 
-  assign old_data = use_old6 ? read_data : 128'd0;
-
-  assign sum_i[0] = $signed(old_data[21:0]) + $signed(in_lane0_num_i);
-  assign sum_q[0] = $signed(old_data[43:22]) + $signed(in_lane0_num_q);
-  assign sum_weight[0] = old_data[63:44] + in_lane0_weight;
-  assign sum_i[1] = $signed(old_data[85:64]) + $signed(in_lane1_num_i);
-  assign sum_q[1] = $signed(old_data[107:86]) + $signed(in_lane1_num_q);
-  assign sum_weight[1] = old_data[127:108] + in_lane1_weight;
+  assign sum_i[0] = $signed(read_data[21:0]) + $signed(in_lane0_num_i);
+  assign sum_q[0] = $signed(read_data[43:22]) + $signed(in_lane0_num_q);
+  assign sum_weight[0] = read_data[63:44] + in_lane0_weight;
+  assign sum_i[1] = $signed(read_data[85:64]) + $signed(in_lane1_num_i);
+  assign sum_q[1] = $signed(read_data[107:86]) + $signed(in_lane1_num_q);
+  assign sum_weight[1] = read_data[127:108] + in_lane1_weight;
 
   for (genvar lane = 0; lane < 2; lane++) begin : saturate
     assign clamp_i[lane] = (sum_i[lane][22] == sum_i[lane][21]) ? sum_i[lane][21:0]

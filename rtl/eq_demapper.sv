@@ -10,30 +10,30 @@ module eq_demapper (
   input  logic [21:0] in_num_i,
   input  logic [21:0] in_num_q,
   input  logic [19:0] in_weight,
-  output logic        out_valid,     // seven edges after in_valid
+  output logic        out_valid,     // eight edges after in_valid
   output logic [15:0] out_tag,
   output logic [47:0] out_llr
 );
 
   // VALID CHAIN
-  logic [7:1] valid;
+  logic [8:1] valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[6:1], in_valid};
+      valid <= {valid[7:1], in_valid};
     end
   end
 
-  assign out_valid = valid[7];
+  assign out_valid = valid[8];
 
   // CLOCK GATES
-  logic [7:1] stage_clk;
+  logic [8:1] stage_clk;
 
   clock_gate gate1 (.clk(clk), .enable(in_valid | rst), .scan_en(scan_en), .gated_clk(stage_clk[1]));
 
-  for (genvar s = 2; s <= 7; s++) begin : gates
+  for (genvar s = 2; s <= 8; s++) begin : gates
     clock_gate gate (.clk(clk), .enable(valid[s-1] | rst), .scan_en(scan_en), .gated_clk(stage_clk[s]));
   end
 
@@ -56,7 +56,9 @@ module eq_demapper (
 
   logic        [10:0] mantissa1;         // below the leading one
   logic        [4:0]  exponent1;
-  logic        [25:0] scale_product1;
+  logic        [19:0] weight1;
+  logic        [5:0]  scale1;
+  logic        [1:0]  modulation1;
   logic signed [21:0] num_i1;
   logic signed [21:0] num_q1;
   logic        [15:0] tag1;
@@ -64,7 +66,9 @@ module eq_demapper (
   always_ff @(posedge stage_clk[1]) begin
     mantissa1 <= normal[5][18:8];
     exponent1 <= 5'd19 - zeros;
-    scale_product1 <= in_weight * llr_scale;
+    weight1 <= in_weight;
+    scale1 <= llr_scale;
+    modulation1 <= modulation;
     num_i1 <= in_num_i;
     num_q1 <= in_num_q;
     tag1 <= in_tag;
@@ -86,13 +90,10 @@ module eq_demapper (
 
   localparam reciprocal_table_t RECIPROCALS = build_reciprocals();
 
-  logic [16:0] gain_round;
-
-  assign gain_round = scale_product1[25:9] + 17'd1;
-
   logic        [12:0] reciprocal2;
   logic        [4:0]  exponent2;
-  logic        [11:0] llr_gain2;
+  logic        [25:0] scale_product2;
+  logic        [1:0]  modulation2;
   logic signed [21:0] num_i2;
   logic signed [21:0] num_q2;
   logic        [15:0] tag2;
@@ -100,28 +101,59 @@ module eq_demapper (
   always_ff @(posedge stage_clk[2]) begin
     reciprocal2 <= RECIPROCALS[13*mantissa1 +: 13];
     exponent2 <= exponent1;
-    llr_gain2 <= (gain_round[16:1] > 16'd4095) ? 12'd4095 : gain_round[12:1];
+    scale_product2 <= weight1 * scale1;
+    modulation2 <= modulation1;
     num_i2 <= num_i1;
     num_q2 <= num_q1;
     tag2 <= tag1;
   end
 
-  // STAGE 3: NORMALIZING PRODUCT
-  logic signed [34:0] product_i3;
-  logic signed [34:0] product_q3;
+  // STAGE 3: NORMALIZING PRODUCT, PARTIAL PRODUCTS AND LLR GAIN
+  // The numerator is split into a signed high part and an unsigned low part of 11 bits each.
+  logic signed [13:0] reciprocal_signed;
+  logic        [16:0] gain_round;
+
+  assign reciprocal_signed = $signed({1'b0, reciprocal2});
+  assign gain_round = scale_product2[25:9] + 17'd1;
+
+  logic signed [24:0] high_i3;
+  logic signed [24:0] high_q3;
+  logic signed [24:0] low_i3;
+  logic signed [24:0] low_q3;
   logic        [4:0]  exponent3;
   logic        [11:0] llr_gain3;
+  logic        [1:0]  modulation3;
   logic        [15:0] tag3;
 
   always_ff @(posedge stage_clk[3]) begin
-    product_i3 <= num_i2 * $signed({1'b0, reciprocal2});
-    product_q3 <= num_q2 * $signed({1'b0, reciprocal2});
+    high_i3 <= $signed(num_i2[21:11]) * reciprocal_signed;
+    high_q3 <= $signed(num_q2[21:11]) * reciprocal_signed;
+    low_i3 <= $signed({1'b0, num_i2[10:0]}) * reciprocal_signed;
+    low_q3 <= $signed({1'b0, num_q2[10:0]}) * reciprocal_signed;
     exponent3 <= exponent2;
-    llr_gain3 <= llr_gain2;
+    llr_gain3 <= (gain_round[16:1] > 16'd4095) ? 12'd4095 : gain_round[12:1];
+    modulation3 <= modulation2;
     tag3 <= tag2;
   end
 
-  // STAGE 4: SHIFT BY THE EXPONENT AND ROUND
+  // STAGE 4: NORMALIZING PRODUCT SUM
+  logic signed [34:0] product_i4;
+  logic signed [34:0] product_q4;
+  logic        [4:0]  exponent4;
+  logic        [11:0] llr_gain4;
+  logic        [1:0]  modulation4;
+  logic        [15:0] tag4;
+
+  always_ff @(posedge stage_clk[4]) begin
+    product_i4 <= (35'(high_i3) <<< 11) + 35'(low_i3);
+    product_q4 <= (35'(high_q3) <<< 11) + 35'(low_q3);
+    exponent4 <= exponent3;
+    llr_gain4 <= llr_gain3;
+    modulation4 <= modulation3;
+    tag4 <= tag3;
+  end
+
+  // STAGE 5: SHIFT BY THE EXPONENT AND ROUND
   // Shifting 2P right by e and then rounding by one bit equals rounding P by e bits, for e = 0 as well.
   function automatic logic signed [11:0] shift_round(input logic signed [34:0] product, input logic [4:0] shift);
     logic signed [35:0] shifted;
@@ -138,32 +170,40 @@ module eq_demapper (
     return rounded[12:1];
   endfunction
 
-  logic signed [11:0] x_i4;
-  logic signed [11:0] x_q4;
-  logic        [11:0] llr_gain4;
-  logic        [15:0] tag4;
+  logic signed [11:0] x_i5;
+  logic signed [11:0] x_q5;
+  logic        [11:0] llr_gain5;
+  logic        [1:0]  modulation5;
+  logic        [15:0] tag5;
 
-  always_ff @(posedge stage_clk[4]) begin
-    x_i4 <= shift_round(product_i3, exponent3);
-    x_q4 <= shift_round(product_q3, exponent3);
-    llr_gain4 <= llr_gain3;
-    tag4 <= tag3;
+  always_ff @(posedge stage_clk[5]) begin
+    x_i5 <= shift_round(product_i4, exponent4);
+    x_q5 <= shift_round(product_q4, exponent4);
+    llr_gain5 <= llr_gain4;
+    modulation5 <= modulation4;
+    tag5 <= tag4;
   end
 
-  // STAGE 5: SCALED SYMBOL, LEVELS AND FOLD SIGNS
-  // The gain is never negative, so each metric times the gain is the same fold of the scaled symbol
-  // against the scaled levels, and every absolute value there takes its sign from the 12-bit fold.
-  // Two products and three level products then serve all eight LLRs.
+  // STAGE 6: METRICS
+  // Every level minus an absolute value stays within 12 bits, so the metrics need no clamp. Metrics
+  // the modulation does not use are forced to zero, which gives a zero LLR.
   logic [9:0] level_first;
   logic [9:0] level_second;
+  logic [7:0] metric_used;
 
   always_comb begin
-    case (modulation)
+    case (modulation5)
       2'd1:    level_first = 10'd648;
       2'd2:    level_first = 10'd632;
       default: level_first = 10'd628;
     endcase
-    level_second = (modulation == 2'd2) ? 10'd316 : 10'd314;
+    level_second = (modulation5 == 2'd2) ? 10'd316 : 10'd314;
+    case (modulation5)
+      2'd0:    metric_used = 8'b0000_0011;
+      2'd1:    metric_used = 8'b0000_1111;
+      2'd2:    metric_used = 8'b0011_1111;
+      default: metric_used = 8'b1111_1111;
+    endcase
   end
 
   function automatic logic signed [11:0] fold(input logic [9:0] level, input logic signed [11:0] value);
@@ -172,116 +212,65 @@ module eq_demapper (
 
   logic signed [11:0] first_i;
   logic signed [11:0] first_q;
+  logic signed [11:0] second_i;
+  logic signed [11:0] second_q;
+  logic signed [11:0] metric [8];
 
-  assign first_i = fold(level_first, x_i4);
-  assign first_q = fold(level_first, x_q4);
+  assign first_i = fold(level_first, x_i5);
+  assign first_q = fold(level_first, x_q5);
+  assign second_i = fold(level_second, first_i);
+  assign second_q = fold(level_second, first_q);
+  assign metric[0] = x_i5;
+  assign metric[1] = x_q5;
+  assign metric[2] = first_i;
+  assign metric[3] = first_q;
+  assign metric[4] = second_i;
+  assign metric[5] = second_q;
+  assign metric[6] = fold(10'd157, second_i);
+  assign metric[7] = fold(10'd157, second_q);
 
-  logic signed [23:0] scaled_i5;
-  logic signed [23:0] scaled_q5;
-  logic        [21:0] first_gain5;
-  logic        [21:0] second_gain5;
-  logic        [21:0] third_gain5;
-  logic        [2:0]  negative_i5;     // symbol, first fold, second fold
-  logic        [2:0]  negative_q5;
-  logic        [15:0] tag5;
-
-  always_ff @(posedge stage_clk[5]) begin
-    scaled_i5 <= x_i4 * $signed({1'b0, llr_gain4});
-    scaled_q5 <= x_q4 * $signed({1'b0, llr_gain4});
-    first_gain5 <= level_first * llr_gain4;
-    second_gain5 <= level_second * llr_gain4;
-    third_gain5 <= 10'd157 * llr_gain4;
-    negative_i5 <= {fold(level_second, first_i) < 0, first_i[11], x_i4[11]};
-    negative_q5 <= {fold(level_second, first_q) < 0, first_q[11], x_q4[11]};
-    tag5 <= tag4;
-  end
-
-  // STAGE 6: SCALED METRICS
-  // Each metric is a signed sum of the scaled symbol and levels. A term is negated as its inverse
-  // plus a carry, so the whole sum, with the 2^13 of the final rounding, is one adder tree.
-  function automatic logic [24:0] term(input logic signed [24:0] value, input logic negate);
-    return value ^ {25{negate}};
-  endfunction
-
-  function automatic logic signed [24:0] metric_sum(input logic signed [23:0] scaled,
-                                                    input logic [21:0] first_gain,
-                                                    input logic [21:0] second_gain,
-                                                    input logic [21:0] third_gain,
-                                                    input logic [2:0] negative,
-                                                    input int level);
-    logic signed [24:0] symbol;
-    logic signed [24:0] first;
-    logic signed [24:0] second;
-    logic signed [24:0] third;
-    logic               flip_symbol;
-    logic               flip_first;
-    logic               flip_second;
-
-    symbol = 25'(scaled);
-    first = $signed({3'b000, first_gain});
-    second = $signed({3'b000, second_gain});
-    third = $signed({3'b000, third_gain});
-    case (level)
-      0: begin
-        return symbol + 25'sd8192;
-      end
-      1: begin
-        flip_symbol = !negative[0];
-        return first + term(symbol, flip_symbol) + 25'(flip_symbol) + 25'sd8192;
-      end
-      2: begin
-        flip_first = !negative[1];
-        flip_symbol = negative[1] ^ negative[0];
-        return second + term(first, flip_first) + term(symbol, flip_symbol)
-             + 25'(flip_first) + 25'(flip_symbol) + 25'sd8192;
-      end
-      default: begin
-        flip_second = !negative[2];
-        flip_first = negative[2] ^ negative[1];
-        flip_symbol = !(negative[2] ^ negative[1] ^ negative[0]);
-        return third + term(second, flip_second) + term(first, flip_first) + term(symbol, flip_symbol)
-             + 25'(flip_second) + 25'(flip_first) + 25'(flip_symbol) + 25'sd8192;
-      end
-    endcase
-  endfunction
-
-  logic signed [24:0] llr_sum [8];
+  logic signed [11:0] metric6 [8];
+  logic        [11:0] llr_gain6;
   logic        [15:0] tag6;
 
   always_ff @(posedge stage_clk[6]) begin
-    for (int level = 0; level < 4; level++) begin
-      llr_sum[2*level] <= metric_sum(scaled_i5, first_gain5, second_gain5, third_gain5, negative_i5, level);
-      llr_sum[2*level + 1] <= metric_sum(scaled_q5, first_gain5, second_gain5, third_gain5, negative_q5, level);
+    for (int k = 0; k < 8; k++) begin
+      metric6[k] <= metric_used[k] ? metric[k] : 12'sd0;
     end
+    llr_gain6 <= llr_gain5;
     tag6 <= tag5;
   end
 
-  // STAGE 7: ROUND TO 6 BITS
-  logic [7:0] llr_used;
-  logic [5:0] llr_clamp [8];
-
-  always_comb begin
-    case (modulation)
-      2'd0:    llr_used = 8'b0000_0011;
-      2'd1:    llr_used = 8'b0000_1111;
-      2'd2:    llr_used = 8'b0011_1111;
-      default: llr_used = 8'b1111_1111;
-    endcase
-  end
-
-  for (genvar k = 0; k < 8; k++) begin : llrs
-    logic [5:0] clamp;
-
-    assign clamp = (llr_sum[k][24:19] == '0 || llr_sum[k][24:19] == '1) ? llr_sum[k][19:14]
-                 : {llr_sum[k][24], {5{!llr_sum[k][24]}}};
-    assign llr_clamp[k] = llr_used[k] ? clamp : 6'd0;
-  end
+  // STAGE 7: SCALED METRICS, PARTIAL PRODUCTS
+  // The gain is split into two 6-bit halves, so each product is a 12x7 multiply.
+  logic signed [17:0] scaled_high7 [8];
+  logic signed [17:0] scaled_low7 [8];
+  logic        [15:0] tag7;
 
   always_ff @(posedge stage_clk[7]) begin
     for (int k = 0; k < 8; k++) begin
+      scaled_high7[k] <= metric6[k] * $signed({1'b0, llr_gain6[11:6]});
+      scaled_low7[k] <= metric6[k] * $signed({1'b0, llr_gain6[5:0]});
+    end
+    tag7 <= tag6;
+  end
+
+  // STAGE 8: ROUND TO 6 BITS
+  logic [5:0] llr_clamp [8];
+
+  for (genvar k = 0; k < 8; k++) begin : llrs
+    logic signed [24:0] llr_sum;
+
+    assign llr_sum = (25'(scaled_high7[k]) <<< 6) + 25'(scaled_low7[k]) + 25'sd8192;
+    assign llr_clamp[k] = (llr_sum[24:19] == '0 || llr_sum[24:19] == '1) ? llr_sum[19:14]
+                        : {llr_sum[24], {5{!llr_sum[24]}}};
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
+    for (int k = 0; k < 8; k++) begin
       out_llr[6*k +: 6] <= llr_clamp[k];
     end
-    out_tag <= tag6;
+    out_tag <= tag7;
   end
 
 endmodule

@@ -97,8 +97,6 @@ module eq_ingest
   logic       started;                // head slot has begun
   logic [3:0] symbol;                 // expected next pair
   logic [6:0] pair;
-  logic [4:0] subband;
-  logic [6:0] subband_phase;          // pair * SUBBANDS mod 96
   logic       late_seen;
   logic       start_pending;          // slot start held in the port registers until its jump is done
 
@@ -193,10 +191,8 @@ module eq_ingest
   assign late_descriptor = late_pipe[2];
 
   // CONTROL REGISTERS
-  logic [6:0] phase_step;
   logic [1:0] queue_count;
 
-  assign phase_step = subband_phase + 7'(SUBBANDS);
   assign queue_count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
 
   always_ff @(posedge clk) begin
@@ -209,8 +205,6 @@ module eq_ingest
       started <= 1'b0;
       symbol <= '0;
       pair <= '0;
-      subband <= '0;
-      subband_phase <= '0;
       late_seen <= 1'b0;
       start_pending <= 1'b0;
       re_ready_reg <= 1'b0;
@@ -263,22 +257,12 @@ module eq_ingest
       if (pop || tag_error_now) begin
         symbol <= '0;
         pair <= '0;
-        subband <= '0;
-        subband_phase <= '0;
       end else if (begin_slot || slot_accept) begin
         if (pair == LAST_PAIR[6:0]) begin
           symbol <= symbol + 4'd1;
           pair <= '0;
-          subband <= '0;
-          subband_phase <= '0;
         end else begin
           pair <= pair + 7'd1;
-          if (phase_step >= 7'(PAIRS)) begin
-            subband <= subband + 5'd1;
-            subband_phase <= phase_step - 7'(PAIRS);
-          end else begin
-            subband_phase <= phase_step;
-          end
         end
       end
 
@@ -325,10 +309,27 @@ module eq_ingest
   end
 
   // PORT REGISTERS
-  logic port_clk;
+  // The register-file entry is looked up from the expected pair, which is registered state, so the
+  // late re_tag input only decides whether the port registers load.
+  function automatic logic [256*ENTRY_WIDTH-1:0] entry_table();
+    logic [256*ENTRY_WIDTH-1:0] table_bits;
+    table_bits = '0;
+    for (int source = 0; source < 2; source++) begin
+      for (int m = 0; m < PAIRS; m++) begin
+        table_bits[(128 * source + m) * ENTRY_WIDTH +: ENTRY_WIDTH] = ENTRY_WIDTH'(source * SUBBANDS + m * SUBBANDS / PAIRS);
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [256*ENTRY_WIDTH-1:0] ENTRY_TABLE = entry_table();
+
+  logic                   port_clk;
+  logic [7:0]             entry_position;
   logic [ENTRY_WIDTH-1:0] entry_next;
 
-  assign entry_next = head_source ? ENTRY_WIDTH'(SUBBANDS) + ENTRY_WIDTH'(subband) : ENTRY_WIDTH'(subband);
+  assign entry_position = {head_source, pair};
+  assign entry_next = ENTRY_TABLE[entry_position * ENTRY_WIDTH +: ENTRY_WIDTH];
 
   clock_gate port_gate (
     .clk       (clk),

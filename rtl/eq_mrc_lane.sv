@@ -8,9 +8,9 @@ module eq_mrc_lane (
   input  logic [47:0] in_y,
   input  logic [35:0] in_entry,      // register-file read, registered here at edge 1
   input  logic [63:0] in_est,        // edge 2
-  output logic        lead_valid,    // edge 4, for the combiner read
+  output logic        lead_valid,    // edge 5, for the combiner read
   output logic [15:0] lead_tag,
-  output logic        out_valid,     // edge 6
+  output logic        out_valid,     // edge 7
   output logic [15:0] out_tag,
   output logic [17:0] out_num_i,
   output logic [17:0] out_num_q,
@@ -18,46 +18,28 @@ module eq_mrc_lane (
 );
 
   // VALID CHAIN
-  logic valid1;
-  logic valid2;
-  logic valid3;
-  logic valid4;
-  logic valid5;
+  logic [6:1] valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-      valid4 <= 1'b0;
-      valid5 <= 1'b0;
+      valid <= '0;
       out_valid <= 1'b0;
     end else begin
-      valid1 <= in_valid;
-      valid2 <= valid1;
-      valid3 <= valid2;
-      valid4 <= valid3;
-      valid5 <= valid4;
-      out_valid <= valid5;
+      valid <= {valid[5:1], in_valid};
+      out_valid <= valid[6];
     end
   end
 
-  assign lead_valid = valid4;
+  assign lead_valid = valid[5];
 
   // CLOCK GATES
-  logic clk1;
-  logic clk2;
-  logic clk3;
-  logic clk4;
-  logic clk5;
-  logic clk6;
+  logic [7:1] stage_clk;
 
-  clock_gate gate1 (.clk(clk), .enable(in_valid | rst), .scan_en(scan_en), .gated_clk(clk1));
-  clock_gate gate2 (.clk(clk), .enable(valid1 | rst), .scan_en(scan_en), .gated_clk(clk2));
-  clock_gate gate3 (.clk(clk), .enable(valid2 | rst), .scan_en(scan_en), .gated_clk(clk3));
-  clock_gate gate4 (.clk(clk), .enable(valid3 | rst), .scan_en(scan_en), .gated_clk(clk4));
-  clock_gate gate5 (.clk(clk), .enable(valid4 | rst), .scan_en(scan_en), .gated_clk(clk5));
-  clock_gate gate6 (.clk(clk), .enable(valid5 | rst), .scan_en(scan_en), .gated_clk(clk6));
+  clock_gate gate1 (.clk(clk), .enable(in_valid | rst), .scan_en(scan_en), .gated_clk(stage_clk[1]));
+
+  for (genvar s = 2; s <= 7; s++) begin : gates
+    clock_gate gate (.clk(clk), .enable(valid[s-1] | rst), .scan_en(scan_en), .gated_clk(stage_clk[s]));
+  end
 
   // STAGE 1: INPUT AND REGISTER-FILE ENTRY
   logic signed [11:0] y1 [4];
@@ -66,7 +48,7 @@ module eq_mrc_lane (
   logic        [11:0] gain1;
   logic        [15:0] tag1;
 
-  always_ff @(posedge clk1) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int k = 0; k < 4; k++) begin
       y1[k] <= in_y[12*k +: 12];
     end
@@ -76,24 +58,29 @@ module eq_mrc_lane (
     tag1 <= in_tag;
   end
 
-  // STAGE 2: GAIN TIMES PHASOR
+  // STAGE 2: GAIN TIMES PHASOR, PARTIAL PRODUCTS
+  // The gain is split into two 6-bit halves, so each product is a 7x12 multiply.
   logic signed [11:0] y2 [4];
-  logic signed [23:0] c_product_i2;
-  logic signed [23:0] c_product_q2;
+  logic signed [18:0] c_high_i2;
+  logic signed [18:0] c_high_q2;
+  logic signed [18:0] c_low_i2;
+  logic signed [18:0] c_low_q2;
   logic        [11:0] gain2;
   logic        [15:0] tag2;
 
-  always_ff @(posedge clk2) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int k = 0; k < 4; k++) begin
       y2[k] <= y1[k];
     end
-    c_product_i2 <= $signed({1'b0, gain1}) * phasor_i1;
-    c_product_q2 <= $signed({1'b0, gain1}) * phasor_q1;
+    c_high_i2 <= $signed({1'b0, gain1[11:6]}) * phasor_i1;
+    c_high_q2 <= $signed({1'b0, gain1[11:6]}) * phasor_q1;
+    c_low_i2 <= $signed({1'b0, gain1[5:0]}) * phasor_i1;
+    c_low_q2 <= $signed({1'b0, gain1[5:0]}) * phasor_q1;
     gain2 <= gain1;
     tag2 <= tag1;
   end
 
-  // STAGE 3: MRC PRODUCTS
+  // STAGE 3: MRC PRODUCTS, C AND WEIGHT PARTIAL PRODUCTS
   logic signed [11:0] h0_i;
   logic signed [11:0] h0_q;
   logic signed [11:0] h1_i;
@@ -105,16 +92,17 @@ module eq_mrc_lane (
   assign h0_q = in_est[23:12];
   assign h1_i = in_est[35:24];
   assign h1_q = in_est[47:36];
-  assign c_round_i = c_product_i2 + 24'sd1024;
-  assign c_round_q = c_product_q2 + 24'sd1024;
+  assign c_round_i = (24'(c_high_i2) <<< 6) + 24'(c_low_i2) + 24'sd1024;
+  assign c_round_q = (24'(c_high_q2) <<< 6) + 24'(c_low_q2) + 24'sd1024;
 
   logic signed [23:0] product3 [8];
   logic signed [12:0] c_i3;
   logic signed [12:0] c_q3;
-  logic        [27:0] weight_product3;
+  logic        [19:0] weight_high3;
+  logic        [19:0] weight_low3;
   logic        [15:0] tag3;
 
-  always_ff @(posedge clk3) begin
+  always_ff @(posedge stage_clk[3]) begin
     product3[0] <= h0_i * y2[0];
     product3[1] <= h0_q * y2[1];
     product3[2] <= h1_i * y2[2];
@@ -125,7 +113,8 @@ module eq_mrc_lane (
     product3[7] <= h1_q * y2[2];
     c_i3 <= c_round_i[23:11];
     c_q3 <= c_round_q[23:11];
-    weight_product3 <= in_est[63:48] * gain2;
+    weight_high3 <= in_est[63:56] * gain2;
+    weight_low3 <= in_est[55:48] * gain2;
     tag3 <= tag2;
   end
 
@@ -138,50 +127,80 @@ module eq_mrc_lane (
 
   assign mrc_sum_i = product3[0] + product3[1] + product3[2] + product3[3] + 26'sd512;
   assign mrc_sum_q = product3[4] - product3[5] + product3[6] - product3[7] + 26'sd512;
-  assign weight_round = weight_product3 + 28'd2048;
+  assign weight_round = {weight_high3, 8'd0} + 28'(weight_low3) + 28'd2048;
 
   logic signed [15:0] mrc_i4;
   logic signed [15:0] mrc_q4;
   logic signed [12:0] c_i4;
   logic signed [12:0] c_q4;
   logic        [15:0] weight4;
+  logic        [15:0] tag4;
 
-  always_ff @(posedge clk4) begin
+  always_ff @(posedge stage_clk[4]) begin
     mrc_i4 <= mrc_sum_i[25:10];
     mrc_q4 <= mrc_sum_q[25:10];
     c_i4 <= c_i3;
     c_q4 <= c_q3;
     weight4 <= weight_round[27:12];
-    lead_tag <= tag3;
+    tag4 <= tag3;
   end
 
-  // STAGE 5: PRODUCT WITH C
-  logic signed [28:0] product5 [4];
+  // STAGE 5: PRODUCT WITH C, PARTIAL PRODUCTS
+  // The MRC value is split into a signed high byte and an unsigned low byte, so each product is
+  // at most 9x13 and the sums are left to the next stages.
+  logic signed [8:0] mrc_low_i;
+  logic signed [8:0] mrc_low_q;
+
+  assign mrc_low_i = $signed({1'b0, mrc_i4[7:0]});
+  assign mrc_low_q = $signed({1'b0, mrc_q4[7:0]});
+
+  logic signed [20:0] high5 [4];     // ii, qq, iq, qi
+  logic signed [21:0] low5 [4];
   logic        [15:0] weight5;
-  logic        [15:0] tag5;
 
-  always_ff @(posedge clk5) begin
-    product5[0] <= mrc_i4 * c_i4;
-    product5[1] <= mrc_q4 * c_q4;
-    product5[2] <= mrc_i4 * c_q4;
-    product5[3] <= mrc_q4 * c_i4;
+  always_ff @(posedge stage_clk[5]) begin
+    high5[0] <= $signed(mrc_i4[15:8]) * c_i4;
+    high5[1] <= $signed(mrc_q4[15:8]) * c_q4;
+    high5[2] <= $signed(mrc_i4[15:8]) * c_q4;
+    high5[3] <= $signed(mrc_q4[15:8]) * c_i4;
+    low5[0] <= mrc_low_i * c_i4;
+    low5[1] <= mrc_low_q * c_q4;
+    low5[2] <= mrc_low_i * c_q4;
+    low5[3] <= mrc_low_q * c_i4;
     weight5 <= weight4;
-    tag5 <= lead_tag;
+    lead_tag <= tag4;
   end
 
-  // STAGE 6: ROUND
+  // STAGE 6: COMPLEX SUMS PER HALF
+  logic signed [21:0] high_i6;
+  logic signed [21:0] high_q6;
+  logic signed [22:0] low_i6;
+  logic signed [22:0] low_q6;
+  logic        [15:0] weight6;
+  logic        [15:0] tag6;
+
+  always_ff @(posedge stage_clk[6]) begin
+    high_i6 <= 22'(high5[0]) - 22'(high5[1]);
+    high_q6 <= 22'(high5[2]) + 22'(high5[3]);
+    low_i6 <= 23'(low5[0]) - 23'(low5[1]) + 23'sd2048;
+    low_q6 <= 23'(low5[2]) + 23'(low5[3]) + 23'sd2048;
+    weight6 <= weight5;
+    tag6 <= lead_tag;
+  end
+
+  // STAGE 7: ROUND
   // Both parts stay within 2^27 before rounding, so the 18-bit result never clamps.
   logic signed [29:0] num_sum_i;
   logic signed [29:0] num_sum_q;
 
-  assign num_sum_i = product5[0] - product5[1] + 30'sd2048;
-  assign num_sum_q = product5[2] + product5[3] + 30'sd2048;
+  assign num_sum_i = (30'(high_i6) <<< 8) + 30'(low_i6);
+  assign num_sum_q = (30'(high_q6) <<< 8) + 30'(low_q6);
 
-  always_ff @(posedge clk6) begin
+  always_ff @(posedge stage_clk[7]) begin
     out_num_i <= num_sum_i[29:12];
     out_num_q <= num_sum_q[29:12];
-    out_weight <= weight5;
-    out_tag <= tag5;
+    out_weight <= weight6;
+    out_tag <= tag6;
   end
 
 endmodule

@@ -60,6 +60,35 @@ module eq_tracker #(
     return value[15:0];
   endfunction
 
+  // parallel-prefix add, which synthesis would otherwise build as a ripple chain
+  function automatic logic [35:0] fast_add36(input logic [35:0] a, input logic [35:0] b);
+    logic [35:0] group_generate;
+    logic [35:0] group_propagate;
+    group_generate = a & b;
+    group_propagate = a ^ b;
+    for (int distance = 1; distance < 36; distance = 2 * distance) begin
+      for (int j = 35; j >= distance; j--) begin
+        group_generate[j] = group_generate[j] | (group_propagate[j] & group_generate[j-distance]);
+        group_propagate[j] = group_propagate[j] & group_propagate[j-distance];
+      end
+    end
+    return (a ^ b) ^ {group_generate[34:0], 1'b0};
+  endfunction
+
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    return {a ^ b ^ c, (a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]), 1'b0};
+  endfunction
+
+  // carry-save step in front of the one carry-propagate add
+  function automatic logic signed [35:0] accumulate(input logic signed [35:0] total,
+                                                     input logic signed [26:0] low,
+                                                     input logic signed [25:0] high);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    {sum, carry} = compress(total, 36'(low), 36'(high) << 9);
+    return fast_add36(sum, carry);
+  endfunction
+
   function automatic logic [INDEX_BITS-1:0] entry_of(input logic source, input logic [4:0] subband);
     return INDEX_BITS'(source ? SBG + int'(subband) : int'(subband));
   endfunction
@@ -234,8 +263,6 @@ module eq_tracker #(
   // CAPTURE
   logic                  capture_valid;
   logic                  capture_clk;
-  logic signed [16:0]    capture_sum [4];
-  logic signed [16:0]    capture_reference [4];
   logic [15:0]           capture_noise;
   logic [15:0]           capture_nf;
   logic [31:0]           capture_loop;
@@ -258,13 +285,6 @@ module eq_tracker #(
   end
 
   always_ff @(posedge capture_clk) begin
-    capture_sum[0] <= sb_sum0_i;
-    capture_sum[1] <= sb_sum0_q;
-    capture_sum[2] <= sb_sum1_i;
-    capture_sum[3] <= sb_sum1_q;
-    for (int k = 0; k < 4; k++) begin
-      capture_reference[k] <= signed'(read_reference[17*k +: 17]);
-    end
     capture_noise <= sb_noise;
     capture_nf <= read_noise;
     capture_loop <= read_loop;
@@ -273,19 +293,26 @@ module eq_tracker #(
   end
 
   // CORRELATION
-  // four phases per subband: (R0I, S0I | S0Q), (R0Q, S0Q | -S0I), (R1I, ...), (R1Q, ...)
+  // The operands of the four phases (R0I, S0I | S0Q), (R0Q, S0Q | -S0I), (R1I, S1I | S1Q), (R1Q, S1Q | -S1I)
+  // are loaded into queues that shift once per phase, so the multipliers read flops without a select.
   logic [3:0]         phase;
   logic [2:0]         phase_delay;
+  logic               queue_shift;
+  logic               queue_clk;
+  logic signed [16:0] reference_queue [4];
+  logic signed [17:0] real_queue [4];
+  logic signed [17:0] imag_queue [4];
   logic               product_valid;
-  logic [1:0]         product_phase;
+  logic               product_first;      // phase flags kept as flops, so no decode precedes the add
+  logic               product_final;
   logic               product_clk;
-  logic signed [16:0] factor_reference;
-  logic signed [16:0] factor_real;
-  logic signed [16:0] factor_imag;
-  logic signed [33:0] product_real;
-  logic signed [33:0] product_imag;
+  logic signed [26:0] product_real_low;   // reference x operand[8:0]
+  logic signed [25:0] product_real_high;  // reference x operand[17:9]
+  logic signed [26:0] product_imag_low;
+  logic signed [25:0] product_imag_high;
 
   assign phase = {phase_delay, capture_valid};
+  assign queue_shift = |phase[2:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -297,22 +324,32 @@ module eq_tracker #(
     end
   end
 
-  always_comb begin
-    factor_reference = capture_reference[0];
-    factor_real = capture_sum[0];
-    factor_imag = capture_sum[1];
-    if (phase[1]) begin
-      factor_reference = capture_reference[1];
-      factor_real = capture_sum[1];
-      factor_imag = capture_sum[0];
-    end else if (phase[2]) begin
-      factor_reference = capture_reference[2];
-      factor_real = capture_sum[2];
-      factor_imag = capture_sum[3];
-    end else if (phase[3]) begin
-      factor_reference = capture_reference[3];
-      factor_real = capture_sum[3];
-      factor_imag = capture_sum[2];
+  clock_gate queue_gate (
+    .clk       (clk),
+    .enable    (sb_valid | queue_shift | rst),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (sb_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        reference_queue[k] <= signed'(read_reference[17*k +: 17]);
+      end
+      real_queue[0] <= 18'(sb_sum0_i);
+      real_queue[1] <= 18'(sb_sum0_q);
+      real_queue[2] <= 18'(sb_sum1_i);
+      real_queue[3] <= 18'(sb_sum1_q);
+      imag_queue[0] <= 18'(sb_sum0_q);
+      imag_queue[1] <= -18'(sb_sum0_i);
+      imag_queue[2] <= 18'(sb_sum1_q);
+      imag_queue[3] <= -18'(sb_sum1_i);
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        reference_queue[k] <= reference_queue[k+1];
+        real_queue[k] <= real_queue[k+1];
+        imag_queue[k] <= imag_queue[k+1];
+      end
     end
   end
 
@@ -323,10 +360,14 @@ module eq_tracker #(
     .gated_clk (product_clk)
   );
 
+  // partial products, summed in the accumulator stage
   always_ff @(posedge product_clk) begin
-    product_phase <= {phase[2] | phase[3], phase[1] | phase[3]};
-    product_real <= factor_reference * factor_real;
-    product_imag <= factor_reference * factor_imag;
+    product_first <= phase[0];
+    product_final <= phase[3];
+    product_real_low <= reference_queue[0] * signed'({1'b0, real_queue[0][8:0]});
+    product_real_high <= reference_queue[0] * signed'(real_queue[0][17:9]);
+    product_imag_low <= reference_queue[0] * signed'({1'b0, imag_queue[0][8:0]});
+    product_imag_high <= reference_queue[0] * signed'(imag_queue[0][17:9]);
   end
 
   logic signed [35:0] accumulator_real;
@@ -338,16 +379,11 @@ module eq_tracker #(
   logic               correlation_valid;
   logic               accumulator_clk;
   logic               correlation_clk;
-  logic               product_first;
-  logic               product_final;
   logic [INDEX_BITS-1:0] correlation_entry;
   logic               correlation_last;
 
-  assign product_first = product_phase == 2'd0;
-  assign product_final = product_phase == 2'd3;
-  assign sum_real = (product_first ? 36'sd0 : accumulator_real) + 36'(product_real);
-  assign sum_imag = product_phase[0] ? (accumulator_imag - 36'(product_imag))
-                                     : ((product_first ? 36'sd0 : accumulator_imag) + 36'(product_imag));
+  assign sum_real = accumulate(product_first ? 36'sd0 : accumulator_real, product_real_low, product_real_high);
+  assign sum_imag = accumulate(product_first ? 36'sd0 : accumulator_imag, product_imag_low, product_imag_high);
 
   clock_gate accumulator_gate (
     .clk       (clk),
@@ -646,7 +682,19 @@ module eq_tracker #(
   logic [INDEX_BITS-1:0] measure_entry;
   logic                  measure_last;
 
-  assign measure_product = 33'(signed'(result_angle)) * 33'sd37449 + 33'sd32768;
+  // 37449 = 2^15 + 2^12 + 2^9 + 2^6 + 2^3 + 1, summed in carry-save form with the rounding constant
+  always_comb begin
+    logic [35:0] angle;
+    logic [35:0] sum [5];
+    logic [35:0] carry [5];
+    angle = 36'(signed'(result_angle));
+    {sum[0], carry[0]} = compress(angle << 15, angle << 12, angle << 9);
+    {sum[1], carry[1]} = compress(angle << 6, angle << 3, angle);
+    {sum[2], carry[2]} = compress(sum[0], carry[0], 36'd32768);
+    {sum[3], carry[3]} = compress(sum[2], carry[2], sum[1]);
+    {sum[4], carry[4]} = compress(sum[3], carry[3], carry[1]);
+    measure_product = 33'(fast_add36(sum[4], carry[4]));
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -6,8 +6,8 @@ module sapodilla_eq
   input  logic        rst_n,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
   input  logic [15:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -72,9 +72,10 @@ module sapodilla_eq
     .data_out (handshake_reset_n)
   );
 
-  assign rst = ~compute_reset_n;
-  assign reg_rst = ~register_reset_n;
-  assign handshake_rst = ~handshake_reset_n;
+  // In test mode the resets follow the pins, because the synchronizer stages are not on the chains.
+  assign rst = test_mode ? ~rst_n : ~compute_reset_n;
+  assign reg_rst = test_mode ? ~reg_rst_n : ~register_reset_n;
+  assign handshake_rst = test_mode ? ~reg_rst_n : ~handshake_reset_n;
 
   // PORT GATING
   // The raw reset inputs gate the handshakes so that no transfer is taken in the cycle a reset arrives.

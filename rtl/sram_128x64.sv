@@ -1,4 +1,4 @@
-// Estimate memory, 128 words of 64 bits, with held read data.
+// Estimate memory, 128 words of 64 bits.
 module sram_128x64 (
   input  logic        clk,
   input  logic        read,
@@ -8,24 +8,14 @@ module sram_128x64 (
   output logic [63:0] read_data
 );
 
-  logic [63:0] macro_out;
-  logic        read_done;
-
+  // The macro output is valid only in the cycle after a read, and the user must register it there.
   fakeram7_128x64 macro (
     .clk     (clk),
     .ce_in   (read | write),
     .we_in   (write),
     .addr_in (address),
     .wd_in   (write_data),
-    .rd_out  (macro_out)
+    .rd_out  (read_data)
   );
-
-  // The macro output is not held while idle, so capture it in the cycle after the read.
-  always_ff @(posedge clk) begin
-    read_done <= read;
-    if (read_done) begin
-      read_data <= macro_out;
-    end
-  end
 
 endmodule

@@ -13,9 +13,9 @@ BUILD = ROOT / "build" / "unit_a" / "combiner"
 RTL = [ROOT / "rtl" / "clock_gate.sv", ROOT / "rtl" / "sram_256x128.sv", ROOT / "sim" / "fakeram_256x128.sv",
        ROOT / "rtl" / "eq_combiner.sv"]
 BENCH = [ROOT / "sim" / "ICGx1_ASAP7_75t_R.sv", Path(__file__).parent / "tb_eq_combiner.sv"]
-LEAD_EDGE = 4
-IN_EDGE = 6
-OUT_LABEL = 6
+LEAD_EDGE = 5
+IN_EDGE = 7
+OUT_LABEL = 7
 NUM_MAX = (1 << 17) - 1
 NUM_MIN = -(1 << 17)
 

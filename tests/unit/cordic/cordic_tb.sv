@@ -2,7 +2,7 @@
 module cordic_tb;
 
   localparam int COUNT = 60000;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 10;
 
   logic clk = 1'b0;
   logic rst = 1'b1;

@@ -12,7 +12,7 @@ from model.fixed import to_unsigned  # noqa: E402
 BUILD = ROOT / "build" / "unit_a" / "demapper"
 RTL = [ROOT / "rtl" / "clock_gate.sv", ROOT / "rtl" / "eq_demapper.sv"]
 BENCH = [ROOT / "sim" / "ICGx1_ASAP7_75t_R.sv", Path(__file__).parent / "tb_eq_demapper.sv"]
-OUT_LABEL = 6
+OUT_LABEL = 7
 NUM_LIMIT = 1 << 21
 WEIGHT_CORNERS = [0, 1, 2, 3, 2047, 2048, 2049, 4095, 4096, 4097, (1 << 20) - 1, 1 << 19, (1 << 19) + 1]
 

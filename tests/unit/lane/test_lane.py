@@ -13,8 +13,8 @@ BUILD = ROOT / "build" / "unit_a" / "lane"
 RTL = [ROOT / "rtl" / "clock_gate.sv", ROOT / "rtl" / "eq_mrc_lane.sv"]
 BENCH = [ROOT / "sim" / "ICGx1_ASAP7_75t_R.sv", Path(__file__).parent / "tb_eq_mrc_lane.sv"]
 EST_EDGE = 2
-LEAD_EDGE = 4
-OUT_EDGE = 6
+LEAD_EDGE = 5
+OUT_EDGE = 7
 
 
 def pack(fields):

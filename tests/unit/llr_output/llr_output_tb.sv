@@ -8,8 +8,8 @@ module llr_output_tb;
   localparam int LATENCY_LIMIT = 20;
 
   // Cycles from the data_accept pulse to the demapper output. The short one gives the top level's
-  // latency of 16 cycles, the long one the limit.
-  localparam int PIPELINE_SHORT = 14;
+  // latency of 18 cycles, the long one the limit.
+  localparam int PIPELINE_SHORT = 16;
   localparam int PIPELINE_LONG = 18;
 
   logic clk = 1'b0;

@@ -5,7 +5,10 @@ module register_port_tb;
 
   localparam int CLK_PERIOD = 1017;
   localparam int REG_CLK_PERIOD = 5000;
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 2 * eq_pkg::SBG;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int LAST_ENTRY = ENTRIES - 1;
+  localparam int UPPER_ENTRY = ENTRIES / 2 + 1;        // an entry of source 1
   localparam int SWEEP = 56;                  // clk cycles covered after cfg_req rises
 
   // CLOCKS AND RESETS
@@ -40,10 +43,10 @@ module register_port_tb;
   logic        cfg_ack_reg;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
-  logic [4:0]  r3_index;
+  logic [INDEX_BITS-1:0] r3_index;
   logic [35:0] r3_data;
   logic        w1_enable;
-  logic [4:0]  w1_index;
+  logic [INDEX_BITS-1:0] w1_index;
   logic [35:0] w1_data;
   logic [11:0] init_gain;
   logic [3:0]  kp_shift;
@@ -89,7 +92,7 @@ module register_port_tb;
   // REGISTER FILE MODEL
   logic [35:0] regfile [ENTRIES];
   int          write_count = 0;
-  logic [4:0]  last_index;
+  logic [INDEX_BITS-1:0] last_index;
   logic [35:0] last_data;
   logic        rst_at_access = 1'b0;
   int          errors = 0;
@@ -325,17 +328,18 @@ module register_port_tb;
     check_read(8'h14, 32'h00000567, "RF_GAIN");
     base_count = write_count;
     write_register(phasor_address(5), 32'hFF12_3456);
-    if (write_count != base_count + 1 || last_index != 5'd5 || last_data != 36'h567_123456) begin
+    if (write_count != base_count + 1 || last_index != INDEX_BITS'(5) || last_data != 36'h567_123456) begin
       $display("ERROR: RF_PHASOR write gave %0d writes, entry %0d data 0x%09h", write_count - base_count,
                last_index, last_data);
       errors++;
     end
     check_read(phasor_address(5), 32'h00123456, "RF_PHASOR read back");
     check_read(8'h18, 32'h00000567, "RF_GAIN_READ of entry 5");
-    check_read(phasor_address(31), 32'(36'(31 * 36'h0_0101_0101) & 36'hFFFFFF), "RF_PHASOR entry 31");
-    check_read(8'h18, 32'(36'(31 * 36'h0_0101_0101) >> 24), "RF_GAIN_READ of entry 31");
-    write_register(phasor_address(17), 32'h0000_0ABC);
-    check_read(8'h18, 32'(36'(31 * 36'h0_0101_0101) >> 24), "RF_GAIN_READ kept over a write");
+    check_read(phasor_address(LAST_ENTRY), 32'(36'(LAST_ENTRY * 36'h0_0101_0101) & 36'hFFFFFF),
+               "RF_PHASOR of the last entry");
+    check_read(8'h18, 32'(36'(LAST_ENTRY * 36'h0_0101_0101) >> 24), "RF_GAIN_READ of the last entry");
+    write_register(phasor_address(UPPER_ENTRY), 32'h0000_0ABC);
+    check_read(8'h18, 32'(36'(LAST_ENTRY * 36'h0_0101_0101) >> 24), "RF_GAIN_READ kept over a write");
     base_count = write_count;
     write_register(8'h18, 32'h0000_0FFF);
     write_register(8'h40, 32'h0000_0FFF);
@@ -358,7 +362,7 @@ module register_port_tb;
       join
       wait (rst_n === 1'b1);
       clk_cycles(4);
-      if (write_count != base_count + 1 || last_index != 5'(delay % ENTRIES)
+      if (write_count != base_count + 1 || last_index != INDEX_BITS'(delay % ENTRIES)
           || last_data != {12'h567, pattern[23:0]}) begin
         $display("ERROR: compute reset at cycle %0d: %0d writes, entry %0d, data 0x%09h", delay,
                  write_count - base_count, last_index, last_data);

@@ -6,8 +6,26 @@ written. The first review worked cases through ordinary operation (R), limits, e
 (L), and the budgets (B). The second review worked the fixed plan again (S). Each fix is part of the
 design specification and the interface specification.
 
-Bench runs are named by their plusarg. The model test runs on the reference model, the formal proof
-covers the register file, and the other runs are recorded under ``runs/``.
+The checks named in the last column are these:
+
+- twelve bench runs, named by their plusarg: ``workload``, ``backpressure`` (seed 3), ``new_block``,
+  ``repetitions``, ``k0_sweep``, ``first_slot``, ``tag_error``, ``register_traffic``,
+  ``reset_compute``, ``reset_register``, ``reset_min_length`` (seed 5, random start) and
+  ``reset_transfer``. ``first_slot`` covers the slot number wrapping past 255, changes of the start
+  symbol, gaps of 4 and 6 slots, the same source twice in a row, ``nsym`` of 1 and ``llr_scale`` of 0.
+- the model test in ``tests/model``, which runs R1 and the model's properties on the reference model
+- the formal proof of the register file in ``tests/formal``
+- the four-state check in ``tests/xcheck``, an Icarus run that no control output is unknown after
+  reset. It fails when the compute reset is skipped.
+- the unit test of each module in ``tests/unit``
+- the trial placement recorded under ``runs/``
+
+On commit 216e5e6 sign-off's mutants check catches 27 of 30 mutants in the full draw and 16 of 20 in
+control logic, so both bars are met. Seven survivors remain and have no port-level test yet: the
+saturation constant of the LS value (bit 0 of 2047), an inverted clock on one bypass gate, a carry term
+of the tracker's prefix adder, the reset term of two clock-gate enables (estimator and
+descriptor queue), the reset of the tracker's capture valid, and the first-data-pair condition of the
+ingest's RV context register.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +65,12 @@ covers the register file, and the other runs are recorded under ``runs/``.
      - low
      - At 16 repetitions the weight sum reaches 1,048,560 of 1,048,575, and the largest count combined
        was not stated.
-     - The largest count is 16, the accumulators are sized for it (20-bit weight, 22-bit numerator),
-       and the sums saturate past it.
-     - bench ``repetitions`` (17 repetitions at full-scale input)
+     - The accumulators (20-bit weight, 22-bit numerator) are sized for 16 repetitions at the largest
+       possible slot weight of 65,535, so the weight sum cannot saturate before the 17th. With 12-bit
+       inputs a slot weight reaches at most 38,345, so at full scale the weight sum saturates first,
+       at the 28th repetition. The sums are clamped past saturation.
+     - bench ``repetitions`` (28 full-scale slots, saturated sums checked bit for bit), model test
+       (weight saturates after 27 repetitions)
    * - L1
      - high
      - Yosys and the platform's gate map tie the ICG test pin to 0. In shift a gated register clocked
@@ -57,8 +78,8 @@ covers the register file, and the other runs are recorded under ``runs/``.
        kept a synchronously reset register from resetting.
      - ICG wrappers instantiated in the RTL, with SE on ``scan_en`` and the enable ORed with the unit's
        reset. Synthesis infers none.
-     - scan shift simulation on the final netlist, bench ``reset_compute`` (reset with the gated units
-       idle)
+     - bench ``reset_compute`` (reset with the gated units idle), ``tests/xcheck``. Shift through the
+       chains is not covered yet, since scan is stitched only at placement.
    * - L2
      - high
      - A new block's first slot of 10 data symbols left symbols 11 and 12 of the old block in the SRAMs,
@@ -84,15 +105,15 @@ covers the register file, and the other runs are recorded under ``runs/``.
        slots.
      - Each ready and ``llr_valid`` is its flop ANDed with the raw reset, and that path is bounded with
        ``set_max_delay`` and a reason. With S3, a lost descriptor drops only its own slot.
-     - bench ``reset_transfer`` (each reset in each cycle relative to valid and ready), the SDC's
-       bounded reset paths
+     - bench ``reset_transfer`` (each reset in each cycle relative to valid and ready)
    * - L5
      - medium
      - With ``llr_ready`` low for 4 cycles at the FIFO head the latency read 21 and queued pairs about
        35, so each backpressure run failed the latency check.
-     - The bound holds with ``llr_ready`` high. Latency is counted without output stall cycles, and
-       slots cut by a reset are left out.
-     - bench ``backpressure`` with the latency assertion on
+     - Latency is counted without output stall cycles, and slots cut by a reset are left out. The
+       input credit (pairs accepted and not yet transferred, limit 18 of a 20-entry FIFO) bounds it
+       at 20 under backpressure.
+     - bench ``backpressure`` with the latency assertion on, which reaches exactly 20
    * - B1
      - high
      - The step after the MRC (round, a 16x12 complex product with the phasor, round, a 16x12 gain
@@ -100,18 +121,19 @@ covers the register file, and the other runs are recorded under ``runs/``.
        In SLVT it left about 140 ps for wires.
      - The lane forms c = gain x phasor from the register-file output beside the MRC, so one complex
        product follows the MRC sum. The model uses the same order.
-     - placed timing at SS with scan, clock gates, OCV and uncertainty, with the lane paths in
-       ``runs/``
+     - unit test of the lane, bit-exact against the model's order. Placed timing of the split lane
+       is not run yet. The trial placement in ``runs/`` predates it.
    * - B2
      - medium
      - The 51,000 cells are counted as placed, and placement adds 1,700 to 4,200 hold buffers at the
        836 SRAM inputs, about 2,200 scan hold buffers and the clock tree. A reset on each flop added
        about 8,000 gates. The cell area was also low, which moved the outline from 240 x 120 um to
        about 254 x 127 um.
-     - Cells are counted at synthesis and after the first placement with repair, and SBG is set on
-       the placed count. Only control state is reset. The combiner has one 128-bit read register. The
-       outline is derived from 9,000 um2 of cells.
-     - cell counts at synthesis and placement in ``runs/``, with the SBG chosen
+     - Cells are counted at synthesis and after the first placement with repair. No SBG in range comes
+       near 51,000, so SBG is 8 and the planned size is corrected to the measured count. Only control
+       state is reset. The combiner has one 128-bit read register. The outline is derived from the
+       measured cell area.
+     - trial placement in ``runs/`` (121,308 cells at synthesis at SBG 16)
    * - S1
      - high
      - The lanes conjugated a phasor that already is the correction, which doubled the drift. A source
@@ -125,7 +147,7 @@ covers the register file, and the other runs are recorded under ``runs/``.
        Their sums have no phase relation, so the measured step and the loop state were wrong.
      - ``k0`` and ``start_symbol`` are stored with each source's reference, and a change makes the
        slot a first slot.
-     - bench ``k0_sweep``
+     - bench ``k0_sweep``, bench ``first_slot`` (start-symbol changes)
    * - S3
      - high
      - A compute reset emptied the descriptor queue while the front end went on with its slots. Later
@@ -139,23 +161,23 @@ covers the register file, and the other runs are recorded under ``runs/``.
        entered the combine at the wrong ratio. In the stated case the combine lost 4.8 dB.
      - A first slot starts its noise filter from the slot's DMRS residual and writes its inverse as the
        gain. The configured gain is used only when that residual is zero.
-     - bench ``workload`` (first slots of each source), bench ``new_block``
+     - bench ``workload`` (first slots of each source), bench ``new_block``, bench ``first_slot``
    * - S5
      - high
      - ``cfg_req`` was synchronized while address and data came straight from the host, so a write
        could be performed before its data had arrived in ``clk``.
      - The fields are captured in ``reg_clk`` flops, the captured request is synchronized, and the
        held data's crossing is bounded with ``set_max_delay``.
-     - bench ``reset_transfer``, bench ``register_traffic``, the SDC's bounded crossing with
-       sign-off's crossings check
+     - bench ``reset_transfer``, bench ``register_traffic``, unit test of the register port
    * - S6
      - high
      - Resets asserted asynchronously reached handshake flops whose neighbours kept running, which
        could lose a handshake state or perform a false write.
      - Both edges of each reset pass two flops of the receiving clock before synchronous logic uses
        them. The raw reset only gates the port handshakes.
-     - bench ``reset_min_length``, bench ``reset_compute``, bench ``reset_register``, sign-off's
-       crossings check
+     - bench ``reset_min_length``, bench ``reset_compute``, bench ``reset_register``,
+       ``tests/xcheck``
 
-The register file's write-through and collision rules, which the tracker and the register port rely
-on, are covered by its formal proof in ``tests/formal``.
+The register file's write-through on all four read ports and the rule that W1 wins over W0, which the
+tracker and the register port rely on, are proved by k-induction with SymbiYosys (smtbmc and z3) in
+``tests/formal``.

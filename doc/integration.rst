@@ -2,10 +2,10 @@ Sapodilla-EQ integration
 ========================
 
 The modem carries one instance of ``sapodilla_eq`` on the URLLC carrier. It is a flat hard block with
-seven SRAM macros inside, one supply pair (VDD and VSS) and a core of about 254 x 127 um. The outline
-is an estimate until RTL freeze, when it is fixed from the measured synthesis area. The front end and
-the LDPC input buffer connect on the north edge, and the clocks, resets, register host and scan on
-the west edge.
+seven SRAM macros inside and one supply pair (VDD and VSS). The trial placement at SBG 16 had a core
+of 301.86 x 150.93 um. The outline is fixed at RTL freeze from the measured synthesis area. The front
+end and the LDPC input buffer connect on the north edge, and the clocks, resets, register host and
+scan on the west edge.
 
 This note lists what the chip must provide and what it gets. Port-level rules are in the interface
 specification and the internals in the design specification.
@@ -118,8 +118,9 @@ are its M9 straps, and the chip's grid connects to them from above.
 
 All power figures are estimates. The SRAMs are taken at 2.5 mW per ``fakeram_256x128`` and 1.0 mW
 per ``fakeram7_128x64``, 14.5 mW for the seven, and these figures rest on typical-only views. The
-logic and clock tree are estimated at 12 mW. The block's grid is planned for 30 mW, with a drop under
-10 mV per rail (see Power grid in the design specification). The power on the workload run and the
+logic and clock tree are estimated at 12 mW for the planned 51,000 cells, which is low for the
+measured count. The block's grid is planned for 30 mW, with a drop under 13.5 mV per rail (see Power
+grid in the design specification). The power on the workload run and the
 static drop on the final layout replace these figures in the runs record. Drops add across levels, so the chip's drop down to the block's
 M9 straps must fit the chip's budget less the block's measured drop.
 
@@ -129,8 +130,9 @@ Scan
 
 The block has 16 scan chains. Chain 0 is on ``reg_clk`` and chains 1 to 15 on ``clk``, and the
 synchronizer flops are in none. The chip's test controller drives ``scan_in``, reads ``scan_out`` and
-holds ``scan_en`` and ``test_mode`` at 1 during shift. The chain lengths are those of the final
-netlist.
+holds ``scan_en`` and ``test_mode`` at 1 during shift. In test mode the internal resets follow
+``rst_n`` and ``reg_rst_n`` directly, without their synchronizers, so ``test_mode`` must be 0 in
+functional operation. The chain lengths are those of the final netlist.
 
 
 Hand-off views

@@ -414,8 +414,10 @@ Resynchronization
 The block resynchronizes after a tag error and after a compute reset. In this state each offered
 pair is accepted and dropped without being counted, until a DMRS pair 0 whose slot tag equals the low
 four bits of the head descriptor's ``slot``. That pair starts the slot. A DMRS pair 0 that arrives
-with the queue empty is dropped too. While a head descriptor is waiting for its DMRS sequence, or the
-output credit is used up, ``re_ready`` is low.
+with the queue empty is dropped too. If the matching pair is accepted before the head's DMRS sequence
+is in place, it waits inside the block with ``re_ready`` low until the sequence is ready. The slot is
+then counted as late, and nothing is lost. ``re_ready`` is also low while the output credit is used
+up.
 
 Note that the block resynchronizes on the slot at the head of the queue. If that slot does not arrive,
 for example because its DMRS pair 0 was the failing pair of a short slot, the following slots are
@@ -488,8 +490,9 @@ Combining
 - A later slot with another redundancy version is a bypass slot. ``STATUS.bypass_slots`` counts it.
 - A data symbol that no earlier slot of the block has written starts from zero, so a repetition with
   more data symbols than the first slot is correct.
-- Up to 16 repetitions are combined without saturation at full-scale input. Past that the sums
-  saturate.
+- At least 16 repetitions are combined without saturation, whatever the input. With full-scale
+  input the weight sum saturates first, at the 28th repetition. Past saturation the sums are
+  clamped.
 
 
 Latency and throughput
@@ -581,9 +584,10 @@ and ignore writes. Writes to read-only registers are ignored.
   ``cfg_wdata[23:12]`` and the gain from ``RF_GAIN``.
 - A read of ``RF_PHASOR(e)`` returns the phasor of entry e and copies the gain of entry e, read in the
   same cycle, into ``RF_GAIN_READ``.
-- Entry e belongs to source s and subband b with e = s x SBG + b. SBG is 16, so e runs from 0 to 31
-  and the window covers 0x80 to 0xFC. Phasors are Q1.11 (2047 is just under 1.0) and the gain is
-  unsigned.
+- Entry e belongs to source s and subband b (24 subcarriers) with e = s x SBG + b, where SBG, the
+  number of subbands per source, is 8. So e runs from 0 to 15 and ``RF_PHASOR`` spans 0x80 to 0xBC.
+  The window holds at most 32 entries (SBG up to 16). Phasors are Q1.11 (2047 is just under 1.0) and
+  the gain is unsigned.
 - Register-file entries are not reset. The tracker writes the entries of a source at that source's
   next slot.
 
@@ -692,6 +696,8 @@ Register-port reset alone
 Test pins
 ---------
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. In scan shift both are 1 and both clocks
-run at the shift period. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
-``reg_clk`` flops and chains 1 to 15 the ``clk`` flops. The synchronizer flops are in no chain.
+In functional operation ``test_mode`` and ``scan_en`` must be 0. In scan shift both are 1 and both
+clocks run at the shift period. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
+``reg_clk`` flops and chains 1 to 15 the ``clk`` flops. The synchronizer flops are in no chain, so in
+test mode the internal resets follow ``rst_n`` and ``reg_rst_n`` directly, without the
+synchronizers.

@@ -3,8 +3,8 @@ Sapodilla-EQ design
 
 Sapodilla-EQ equalizes and combines PDSCH repetitions from two transmission points on the URLLC carrier
 of the handset modem. It is one flat block, ``sapodilla_eq``, in ASAP7, closed at 1017 ps on the
-compute clock (983.04 MHz, eight times the 122.88 Msps sample rate). It holds about 51,000 cells as
-placed and seven SRAM macros.
+compute clock (983.04 MHz, eight times the 122.88 Msps sample rate). It holds seven SRAM macros and,
+as measured at SBG 16, about 121,000 cells at synthesis (see Units).
 
 Each slot is equalized against its own DMRS. Per source and per subband, a tracker measures the phase
 drift from one slot of the source to its next and the noise power of the estimate, so that the
@@ -50,7 +50,7 @@ Units
    * - Unit
      - Module
      - Job
-     - Cells (estimate)
+     - Cells (plan)
    * - ingest
      - ``eq_ingest``
      - port registers, two-entry descriptor queue, tag check, slot sequencer, resynchronization
@@ -89,16 +89,18 @@ Units
      - ``reg_clk`` side, handshake crossing, configuration and status registers
      - 2,000
 
-The sum is about 53,500 cells at synthesis. The 51,000 of the requirements is counted as placed, and
-placement adds hold buffers at the 836 SRAM inputs, scan hold buffers and the clock tree, roughly 10
-to 15%.
+The plan added up to about 53,500 cells at synthesis and 51,000 as placed. The trial placement of
+commit a8508ed at SBG 16 measured 121,308 cells at synthesis (15,905 um2) and 139,944 after placement
+with repair. The lanes (about 16,700 cells each), the demappers (14,500 each) and the tracker with its
+CORDIC (19,200) are two to three times their estimates, and the 15,200 flops alone are 30% of the
+planned count. The planned size is corrected to the measured count. Nothing was padded or cut to
+reach it.
 
-SBG, the number of subbands per source, is 16 and can be set from 8 to 24. It scales the register file
-and the tracker's per-subband state by about 700 cells per step of 1, and leaves throughput alone. We
-count cells at the first synthesis and again after the first placement with repair, and set SBG to
-bring the placed count nearest 51,000. If no SBG in range gets there, the planned size is corrected,
-and nothing is padded or cut. Note that the register window of the interface holds 32 entries, so an
-SBG above 16 also needs that window moved.
+SBG, the number of subbands per source, can be set from 8 to 24 and leaves throughput alone. Each
+step of 1 is worth about 980 cells (tracker about 420, register file about 560), so no SBG in range
+comes near 51,000. We use SBG 8, the end of the range nearest it. A subband is then 12 pairs (24
+subcarriers) and the register file holds 16 entries. The register window of the interface holds at
+most 32 entries, so an SBG above 16 would also need that window moved.
 
 Only control state is reset (valid bits, counters, pointers, state machines and configuration).
 Datapath flops, SRAMs and the register file are not, which saves about one gate per flop.
@@ -108,9 +110,9 @@ Pipeline
 --------
 
 The RE path does not stall. Each stage carries a valid bit, and a data pair is accepted only while the
-pairs in flight plus the LLR FIFO's occupancy are fewer than the FIFO's depth. Backpressure from
-``llr_ready`` therefore stops the input and nothing else. Edges are counted from the capture of the
-accepted pair in the port registers (edge 0).
+LLR output's credit allows it (see LLR output below). Backpressure from ``llr_ready`` therefore stops
+the input and nothing else. Edges are counted from the capture of the accepted pair in the port
+registers (edge 0).
 
 .. list-table::
    :header-rows: 1
@@ -121,35 +123,48 @@ accepted pair in the port registers (edge 0).
      - Work
    * - 0
      - ingest
-     - port registers for the pair and its tag
-   * - 1
+     - port registers for the pair and its tag, register-file entry from a table indexed by registered
+       state (head source and expected pair)
+   * - 1 to 2
      - estimator, register file
-     - estimate SRAM read (or the first-symbol bypass registers), register-file read registered at the
-       lane inputs
-   * - 2 to 6
+     - estimate SRAM read (or the first-symbol bypass registers), estimate registered after the bypass
+       multiplexer at edge 2, register-file read registered at the lane inputs
+   * - 2 to 7
      - MRC lane
-     - MRC products and antenna sum, with ``c`` = gain x phasor formed beside them, round to 16 bits,
-       product with ``c``, round to 18 bits
-   * - 6 to 8
+     - MRC products, antenna sum and round to 16 bits, with ``c`` = gain x phasor formed beside them,
+       product with ``c`` as split partial products, complex sums, round to 18 bits
+   * - 7 to 8
      - combiner
      - SRAM read, read register after the bank multiplexer, add, write-back
-   * - 8 to 11
+   * - 8 to 16
      - demapper
-     - leading-one position and reciprocal of the weight
-   * - 11 to 13
-     - demapper
-     - normalizing product and round
-   * - 13 to 15
-     - demapper
-     - max-log metrics, LLR scaling, round
-   * - 16
+     - eight stages, listed below
+   * - 17
      - LLR output
      - FIFO and output register
+   * - 18
+     - port
+     - transfer
 
-A pair accepted at edge 0 is in the output register after edge 16 and transfers at edge 17 when
-``llr_ready`` is high, so the planned latency is 17 cycles. We aim for 16 to 18 against the limit of
-20 (counted as under Latency and throughput in the interface specification). The spare cycles are kept
-for a stage that placed timing may still need.
+The ingest looks up the register-file entry in a table indexed by registered state and never from
+``re_tag``, because a subband index computed from the raw tag after its 407 ps input budget failed
+placed timing. The lane's lead valid at edge 5 starts the combiner's SRAM read at lead + 1, and the
+sum is written back at lead + 4, so a word is read 3 cycles before it is written.
+
+The demapper takes its operands and the scale into registers at edge 8 and then has eight stages:
+
+#. normalization shift and mantissa
+#. reciprocal table of 2048 entries
+#. 22x13 normalizing product, split in two registered halves
+#. sum of the two halves
+#. shift by the exponent and round
+#. max-log metrics
+#. metric x gain as two 12x7 partial products
+#. add, round and clamp to 6 bits
+
+A pair accepted at edge 0 is in the output register after edge 17 and transfers at edge 18 when
+``llr_ready`` is high, so the latency is 18 cycles against the limit of 20 (counted as under Latency
+and throughput in the interface specification).
 
 Each stage is planned to fit one 1017 ps cycle at SS. After about 30 ps of uncertainty and 60 to
 80 ps each for setup and clock-to-output, a stage has roughly 750 ps of logic before wires. That is
@@ -157,9 +172,15 @@ one 12x12 signed product (partial products and compression) or one carry-propaga
 24 bits with a little multiplexing. No product is followed by an add or by a rounding in the same
 cycle, and the outputs of each unit are registered.
 
-The LLR FIFO has 24 entries of 112 bits (two LLR lanes and the tag). With ``llr_ready`` high about
-17 pairs are in flight, and two entries are kept in reserve because the ingest sees the credit through
-its ready register, so 24 entries keep the credit from stopping a sustained workload.
+LLR output
+~~~~~~~~~~
+
+The LLR FIFO has 20 entries of 112 bits (two LLR lanes and the tag), followed by the output register.
+The credit counts the pairs accepted and not yet transferred. ``credit_ok`` is registered and allows
+an accept while the count is below 18, which is the depth less two for the ingest's ready register.
+This sustains one pair per cycle for nominal latencies up to 18 cycles. Under backpressure a pair
+waits behind at most 19 others, so its latency, counted without output stall cycles, stays within
+20.
 
 Phasor path
 ~~~~~~~~~~~
@@ -167,32 +188,21 @@ Phasor path
 The tracker's work for data symbol 1 of a slot must be in the register file soon after the DMRS
 symbol ends (see Latency and throughput in the interface specification). Subbands finish in order
 while the DMRS symbol streams in, so only the last one or two are in flight after the last DMRS pair.
-From that pair the planned path is:
+From that pair the path is:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+#. LS, smoothing, interpolation, subband sums and residual of the last subband, up to the
+   estimator's ``sb_last``, 8 cycles
+#. correlation with the previous slot's sums, in four phases. The operands are loaded into shift
+   queues at ``sb_valid``, and each 17x18 product is split in two registered partial products.
+#. normalization of the correlation
+#. CORDIC vectoring, 10 cycles
+#. step measurement and PI update
+#. CORDIC rotation for data symbol 1, 10 cycles
+#. register-file write
 
-   * - Step
-     - Cycles
-   * - LS, smoothing, interpolation, subband sums and residual of the last subband
-     - 6
-   * - correlation with the previous slot's sums
-     - 2
-   * - CORDIC vectoring
-     - 7
-   * - PI loop
-     - 2
-   * - CORDIC rotation for data symbol 1
-     - 7
-   * - register-file write
-     - 1
-   * - total
-     - 25
-
-The normalization of the correlation and the 1/28 scaling product fit in the correlation and loop
-cycles as planned. If they need separate cycles, the path is still under 30 cycles against the limit of
-44. The first data pair of subband b reads its entry more than 60 cycles after that entry is written.
+The testbench measures a phasor latency of 41 cycles, and 42 in the backpressure run, against the
+limit of 44. The first data pair of each subband in symbol 1 comes 85 or more cycles after the last
+DMRS pair of that subband, so its entry is in place before it is read.
 
 
 Arithmetic
@@ -219,10 +229,12 @@ m of the allocation (subcarrier 2m, lane 0) uses global index ``g = 6 k0 + m``::
 
 So both m-sequences are advanced by ``1600 + 12 k0`` positions before pair 0 (at most 4,708 for
 ``k0`` of 259), and by two positions per DMRS pair after it. The jump engine advances both by 32
-positions a cycle, so the largest jump takes about 150 cycles. The jump of the next slot runs while
-the current slot's data symbols stream in, and it finishes within the descriptor lead of the
-interface (see Descriptor in the interface specification). Until it has finished, the ingest holds ``re_ready``
-low at DMRS pair 0.
+positions a cycle and then by 2 for the remainder. A jump takes 51 cycles at ``k0`` of 0, 66 at 20,
+150 at 259 and 159 at the worst ``k0`` (253 and 258), which is inside the descriptor lead of 200
+cycles (see Descriptor in the interface specification). The jump of the next slot runs while the
+current slot's data symbols stream in. Until it is done, the ingest holds ``re_ready`` low at DMRS
+pair 0. In resynchronization a matching DMRS pair 0 can be accepted earlier, and it then waits in the
+port registers with ``re_ready`` low. Either way the slot is counted as late and nothing is lost.
 
 For each antenna a, the descrambled pilot, the LS estimate and the smoothed estimate of pair m are::
 
@@ -244,11 +256,13 @@ The weight of the subcarrier is the estimate's power over both antennas::
 The estimate SRAM word of lane L at address m holds ``h0I`` [11:0], ``h0Q`` [23:12], ``h1I`` [35:24],
 ``h1Q`` [47:36] and ``wt`` [63:48].
 
-The writes trail the DMRS input by D cycles (planned at 8). Reads of data symbol 1 would meet the last
-D writes, so the estimator keeps the first D words of each lane in registers as well, and symbol 1
-reads those addresses from them. A macro does not see a read and a write in the same cycle.
+The writes trail the DMRS input by D = 10 cycles. The first reads of data symbol 1 would meet the last
+writes, so the estimator keeps the words of pairs 0 to 8 of each lane in bypass registers as well, and
+symbol 1 reads those pairs from them. A macro does not see a read and a write in the same cycle. The
+estimate outputs are registered after the bypass multiplexer, at edge 2. The squares of the weight
+and the residual noise sums are kept in carry-save form until their final add.
 
-For the tracker, pair m belongs to subband ``b(m) = floor(m SBG / 96)`` (6 pairs at SBG 16). Per
+For the tracker, pair m belongs to subband ``b(m) = floor(m SBG / 96)`` (12 pairs at SBG 8). Per
 subband and antenna the estimator forms the exact sum of the smoothed estimates and the residual
 noise::
 
@@ -330,14 +344,18 @@ CORDIC
 ~~~~~~
 
 One pipelined CORDIC serves the tracker in three modes: vectoring for the correlation angle, rotation
-for the phasors and linear for the inverse noise. It has 7 stages of two iterations each, 14
-iterations in all. The reference model fixes its widths, pre-rotation, gain compensation and
-arctangent table, and the RTL copies them. Vectoring returns the binary angle of (x, y) in any
-quadrant. Rotation is scaled so that angle 0 gives (2047, 0), saturated to Q1.11.
+for the phasors and linear for the inverse noise. It runs 14 iterations in 9 stages and takes one
+operation per cycle, with 10 cycles from input to output. The first 4 stages have one iteration each.
+Each of the other 5 has two iterations and one carry-propagate add, because the two directions of the
+second iteration are summed while the sign of the first is found. Internally x and y are 20 bits and
+z is 18 bits, with a full turn of 2^18. The reference model fixes these widths, the pre-rotation, the
+gain compensation, the arctangent table and the linear steps, and the RTL is bit-exact against it.
+Vectoring returns the binary angle of (x, y) in any quadrant. Rotation is scaled so that angle 0
+gives (2047, 0), saturated to Q1.11.
 
-Per slot and subband the tracker issues one vectoring, one linear and 12 rotations. At SBG 16 a
-subband finishes each 6 cycles of the DMRS symbol and needs three issues, and during a data symbol
-the 16 rotations for the next symbol take 16 of its 96 cycles, so one CORDIC is enough.
+Per slot and subband the tracker issues one vectoring, one linear and 12 rotations. At SBG 8 a
+subband finishes every 12 cycles of the DMRS symbol and needs three issues, and during a data symbol
+the 8 rotations for the next symbol take 8 of its 96 cycles, so one CORDIC is enough.
 
 MRC lane
 ~~~~~~~~
@@ -385,9 +403,12 @@ the demapper, and its LLRs carry the bypass flag. The sums are::
     numI' = rs(numI + num I, 0, 22)       numQ' alike
     w' = ru(w + wslot, 0, 20)
 
-The largest number of repetitions combined without saturation is 16, because 16 x 65535 = 1,048,560
-fits in 20 bits (and 16 x 2^17 fits the 22-bit numerator). Past that the sums saturate. The demapper
-gets the new sums of each lane.
+The accumulators are sized for 16 repetitions at the largest possible slot weight of 65,535. The
+weight sum reaches 16 x 65,535 = 1,048,560 of 1,048,575, so it cannot saturate before the 17th, and
+16 x 2^17 fits the 22-bit numerator. With 12-bit inputs the smoothed estimate reaches at most about
+(2047, 848) per antenna and a slot weight at most 38,345, so at full scale the weight sum saturates
+first, at the 28th repetition. Past saturation the sums are clamped. The demapper gets the new sums
+of each lane.
 
 Normalization and demapper
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,8 +510,12 @@ Resets
   synchronous) for the ``clk``-domain control flops.
 - ``reg_rst_n`` passes through two ``reg_clk`` flops for the ``reg_clk`` side, and through two ``clk``
   flops for the ``clk``-side handshake, configuration and status.
-- No flop has an asynchronous reset. A raw reset reaches only the synchronizers and the gates of the
-  port handshakes (see Reset gating in the interface specification).
+- No flop has an asynchronous reset. In functional operation a raw reset reaches only the
+  synchronizers and the gates of the port handshakes (see Reset gating in the interface
+  specification).
+- In test mode (``test_mode`` at 1) the internal resets follow the pins directly. ``rst`` is
+  ``~rst_n`` and both register-port resets are ``~reg_rst_n``, because the synchronizer stages are
+  not on the scan chains. In functional operation ``test_mode`` must be 0.
 
 The minimum lengths of the interface cover the synchronizer (two edges) and at least one edge of
 synchronous reset in each domain that the reset clears. The clock gate of a unit is forced on by its
@@ -554,9 +579,9 @@ Scan
 Full scan covers all flops but the synchronizer stages (``sync_stage1`` and ``sync_stage2``), which
 stay out so that each stage feeds only the next one. There are 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chain 0 holds the ``reg_clk`` flops (under 100) and chains 1 to 15 share the
-``clk`` flops (about 540 each of at least 8,000). Chains are stitched by location after global
-placement, which keeps scan wires short, and the scan hold buffers are added in repair. A shift
-through the longest chain takes about 5.4 us at 10 ns.
+``clk`` flops. The trial placement at SBG 16 had 15,200 flops, about 1,000 a chain, so a shift through
+the longest chain takes about 10 us at 10 ns. Chains are stitched by location after global
+placement, which keeps scan wires short, and the scan hold buffers are added in repair.
 
 In ``func`` both clocks run at their functional periods with ``scan_en`` and ``test_mode`` at 0. In
 ``shift`` both run at 10 ns with ``scan_en`` and ``test_mode`` at 1, which the constraints use for case
@@ -570,18 +595,19 @@ Outline
 ~~~~~~~
 
 The outline is a 2:1 rectangle at 52% starting utilization, counting cells and macros over the core.
-We estimate the cell area at about 9,000 um2: at least 8,000 scan flops of 0.3645 um2 give 2,900 um2,
-and the rest is logic, mostly full adders and XORs. The macros are::
+The plan's estimate of 9,000 um2 of cells gave a core of about 254 x 127 um. The trial placement at
+SBG 16 measured 15,905 um2 of cells at synthesis. With the macros::
 
     5 x 16.72 x 84   = 7,022.4 um2      (fakeram_256x128)
     2 x 16.72 x 21.6 =   722.3 um2      (fakeram7_128x64)
     total              7,744.7 um2
 
-    core area = (9,000 + 7,744.7) / 0.52 = 32,200 um2
-    width = sqrt(2 x 32,200) = 253.8 um      height = 126.9 um
+    core area = (15,905 + 7,744.7) / 0.52 = 45,480 um2
+    width = sqrt(2 x 45,480) = 301.6 um      height = 150.8 um
 
-So the core is about 254 x 127 um (470 rows of 0.27 um). The outline is fixed at RTL freeze from the
-measured synthesis area, with the same utilization and aspect ratio.
+The floorplan rounded this to 301.86 x 150.93 um (559 rows of 0.27 um). The outline is fixed at RTL
+freeze from the measured synthesis area of the final RTL, with the same utilization and aspect
+ratio.
 
 Floorplan
 ~~~~~~~~~
@@ -649,7 +675,7 @@ smaller one, and the current at 0.7 V, which is the larger one. The power figure
      - 1.0 mW each, typical-only view
    * - logic and clock tree
      - 12 mW
-     - estimate for 51,000 cells at 983 MHz
+     - estimate for the planned 51,000 cells at 983 MHz, low for the measured count
    * - total, with margin
      - 30 mW
      - 43 mA per rail at 0.7 V
@@ -662,12 +688,12 @@ at most::
     dV = J rho P H^2 / (8 w)
 
 The platform gives no resistance for M8 and M9, so we take rho = 0.4 ohm per square, the value of its
-M7 figures (12.5 ohm/um at 0.032 um), as an upper bound. With H = 127 um::
+M7 figures (12.5 ohm/um at 0.032 um), as an upper bound. With H = 151 um, the trial's core height::
 
-    dV = 2.6e-6 x 0.4 x 127^2 / 8 x (P / w) = 2.1 mV x (P / w)
+    dV = 2.6e-6 x 0.4 x 151^2 / 8 x (P / w) = 2.96 mV x (P / w)
 
 We choose 2.0 um straps at 8 um pitch per net on both M9 and M8, with VDD and VSS interleaved 4 um
-apart, which gives at most 8.4 mV in M9. The rest is small:
+apart, which gives at most 11.9 mV in M9. The rest is small:
 
 - A via stack from M2 to M9 has seven single cuts, about 81 ohm with the platform's via figures. It
   feeds 8 um of one followpin pair, about 3 uA, so it drops 0.25 mV.
@@ -676,9 +702,9 @@ apart, which gives at most 8.4 mV in M9. The rest is small:
 - The stacks from the straps to the SRAMs' M4 supply stripes (0.768 um pitch per net) carry about
   16 uA each and drop under 1 mV.
 
-The total is under 10 mV per rail, about half the budget, which leaves room for the power estimate
-and the typical-only SRAM figures. The straps take 50% of M8 and M9. The power-grid check on the
-final layout and the static drop at the workload's power decide.
+The total is under 13.5 mV per rail, about 70% of the budget, which leaves some room for the power
+estimate and the typical-only SRAM figures. The straps take 50% of M8 and M9. The power-grid check on
+the final layout and the static drop at the workload's power decide.
 
 Timing plan
 ~~~~~~~~~~~
@@ -694,39 +720,51 @@ Timing plan
   and uncertainty is within about 5% of the period.
 
 
-Planned figures
----------------
+Measured figures
+----------------
 
-These figures are planned and will be replaced by measured values as the RTL and runs settle them.
+The bench figures come from ``signoff run --only lock,design,bench`` on commit 216e5e6, and the unit
+figures from the unit tests on the same commit. The cell counts and area come from the trial
+placement of commit a8508ed at SBG 16 and have not been measured at SBG 8 yet. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 32 40
 
    * - Figure
-     - Planned
+     - Value
      - Measured by
    * - RE-to-LLR latency
-     - 17 cycles
-     - testbench, ``FIGURE re_latency``
+     - 18 cycles with ``llr_ready`` high, 20 under backpressure (limit 20)
+     - bench ``FIGURE re_latency``, every run, and the ``backpressure`` run (seed 3)
+   * - throughput
+     - one pair per cycle (2,000 RE per 1,000 cycles)
+     - bench ``FIGURE re_per_kcycle``, ``workload`` run
    * - phasor latency
-     - 25 cycles
-     - testbench, ``FIGURE phasor_latency``
+     - 41 cycles, 42 under backpressure (limit 44)
+     - bench ``FIGURE phasor_latency`` and ``PHASOR_LAT``, every run
    * - LLR FIFO depth
-     - 24 entries
-     - RTL parameter, checked by the workload run
+     - 20 entries and the output register, credit limit 18
+     - RTL of 216e5e6, ``eq_llr_output`` unit test
    * - estimate write lag D
-     - 8 cycles
-     - RTL
+     - 10 cycles, bypass registers for pairs 0 to 8
+     - RTL of 216e5e6, estimator unit test
+   * - Gold jump
+     - 51 cycles at ``k0`` 0, 66 at 20, 150 at 259, 159 at worst
+     - estimator unit test
+   * - CORDIC latency
+     - 10 cycles, one operation per cycle
+     - CORDIC unit test
    * - cells at synthesis
-     - 53,500
-     - synthesis run
+     - 121,308 at SBG 16
+     - trial placement, a8508ed
    * - cells as placed
-     - 51,000 (target)
-     - placement run
+     - 139,944 at SBG 16
+     - trial placement, a8508ed
    * - cell area
-     - 9,000 um2
-     - synthesis run, fixes the outline
+     - 15,905 um2 at SBG 16
+     - trial placement, a8508ed
    * - block power
-     - 30 mW
+     - not measured, 30 mW estimate
      - power on the workload run

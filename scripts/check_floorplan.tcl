@@ -211,8 +211,8 @@ foreach net_name {VDD VSS} {
             if {$layer ni $strap_layers} { lappend strap_layers $layer }
         }
     }
-    if {[lsort $strap_layers] ne {M1 M2 M9}} {
-        fail "$net_name is drawn on [lsort $strap_layers], not M1 M2 M9"
+    if {[lsort $strap_layers] ne {M1 M2 M7 M8 M9}} {
+        fail "$net_name is drawn on [lsort $strap_layers], not M1 M2 M7 M8 M9"
     }
 }
 

@@ -82,6 +82,70 @@ if {$mode eq "func"} {
             fail "check_power_grid $net: $message"
         }
     }
+
+    # SRAM SUPPLY PINS
+    # check_power_grid passes a macro whose pin rows are joined by one via, so every M4 row of every SRAM must
+    # carry a via of its own net.
+    foreach net_name {VDD VSS} {
+        set cuts {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] eq "M4"} {
+                    lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] origin_x origin_y
+            set width [[$inst getMaster] getWidth]
+            set bbox [$inst getBBox]
+            set near {}
+            foreach cut $cuts {
+                lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+                if {$cut_x0 < [$bbox xMax] && [$bbox xMin] < $cut_x1 && $cut_y0 < [$bbox yMax] && [$bbox yMin] < $cut_y1} {
+                    lappend near $cut
+                }
+            }
+            set rows 0
+            set bare 0
+            foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$inst getOrient] eq "MY"} {
+                        set x0 [expr {$origin_x + $width - [$geometry xMax]}]
+                        set x1 [expr {$origin_x + $width - [$geometry xMin]}]
+                    } else {
+                        set x0 [expr {$origin_x + [$geometry xMin]}]
+                        set x1 [expr {$origin_x + [$geometry xMax]}]
+                    }
+                    set y0 [expr {$origin_y + [$geometry yMin]}]
+                    set y1 [expr {$origin_y + [$geometry yMax]}]
+                    incr rows
+                    set joined 0
+                    foreach cut $near {
+                        lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+                        if {$cut_x0 < $x1 && $x0 < $cut_x1 && $cut_y0 < $y1 && $y0 < $cut_y1} {
+                            set joined 1
+                            break
+                        }
+                    }
+                    if {!$joined} {
+                        incr bare
+                    }
+                }
+            }
+            if {$bare} {
+                fail "[$inst getName] has $bare of $rows $net_name rows without a via"
+            } else {
+                puts "[$inst getName] $net_name: $rows rows, each with a via"
+            }
+        }
+    }
 }
 
 if {$failures} {

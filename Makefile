@@ -17,7 +17,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C 
 
 config_section = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk
 
-.PHONY: all synth floorplan place cts route finish ci ci-signoff ci-flow check-floorplan check-floorplan-bad vt-mix layout-image \
+.PHONY: all synth floorplan place cts route finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image \
 	early clean-flow FORCE
 all: place
 
@@ -105,9 +105,40 @@ ci-flow:
 	.ci/flow_part.sh
 
 ci-signoff:
-	signoff run signoff/sapodilla_eq.toml --only lock,design,bench
+	signoff run signoff/sapodilla_eq.toml --only lock,design,bench,mutants --out build/signoff-ci
 
-ci: ci-signoff ci-flow
+# OWN CHECKS
+CHECKS := $(CURDIR)/build/checks
+
+checks:
+	mkdir -p $(CHECKS)
+	python3 tests/model/test_sapodilla_model.py
+	tests/xcheck/run.sh
+	rm -rf $(CHECKS)/formal && mkdir -p $(CHECKS)/formal
+	cd tests/formal && sby -f --prefix $(CHECKS)/formal/regfile regfile.sby
+	for test in tests/unit/lane/test_lane.py tests/unit/combiner/test_combiner.py tests/unit/demapper/test_demapper.py \
+		tests/unit/estimator/run_estimator.py tests/unit/ingest/run_ingest.py tests/unit/cordic/run.py \
+		tests/unit/tracker/run.py; do python3 $$test || exit 1; done
+	tests/unit/llr_output/run.sh
+	tests/unit/register_port/run.sh
+
+ci: ci-signoff checks ci-flow
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, so the fast view keeps fast delays.
+VIEWS := $(CURDIR)/build/views
+
+views: $(STAMPS)/finish.done
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(RESULTS)/sapodilla_eq.lef $(RESULTS)/sapodilla_eq_slow.lib $(RESULTS)/sapodilla_eq_fast.lib $(VIEWS)/
+	echo 'read_db $(RESULTS)/6_final.odb; write_pin_placement $(VIEWS)/sapodilla_eq.pins' | openroad -exit -no_init
+
+# SIGN-OFF
+signoff: views
+	signoff run signoff/sapodilla_eq.toml --out build/signoff
+	$(MAKE) checks vt-mix check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(BUILD)

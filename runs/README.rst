@@ -28,3 +28,13 @@ timing views are estimates.
      - not routed
      - 139,944 placed (121,308 synthesized)
      - 301.86 x 150.93
+   * - :doc:`pipelined_placement`
+     - 216e5e6, SBG 8
+     - detailed placement with repair
+     - -51.9
+     - -6.2
+     - not timed
+     - not routed
+     - not routed
+     - 139,744 placed (130,338 synthesized)
+     - 306.18 x 153.09

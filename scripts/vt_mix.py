@@ -14,7 +14,11 @@ for flavour, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
     print(f"{name:5} {flavours[flavour]:7d} {100.0 * flavours[flavour] / max(total, 1):6.2f}%")
 print(f"cells {total:7d}")
 
-share = flavours["SL"] / max(total, 1)
+if total == 0:
+    print("FAIL: no ASAP7 cell found in the netlist")
+    sys.exit(1)
+
+share = flavours["SL"] / total
 if share > SLVT_CAP:
     print(f"FAIL: SLVT share {100 * share:.2f}% is over {100 * SLVT_CAP:.0f}%")
     sys.exit(1)

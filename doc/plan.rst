@@ -653,9 +653,14 @@ far less than the edge length at the M5 pitch of 0.048 um.
 Power grid
 ~~~~~~~~~~
 
-The grid uses M1 and M2 followpins on the rows, M8 horizontal and M9 vertical straps, and stacked
-vias from the straps down to the followpins and to the SRAMs' M4 supply pins. Signals route on M2 to
-M7, so M8 and M9 carry only power.
+The grid uses M1 and M2 followpins on the rows, M7 vertical, M8 horizontal and M9 vertical straps,
+and stacked vias from the straps down to the followpins and to the SRAMs' M4 supply pins. Signals route
+on M2 to M7, and M8 and M9 carry only power.
+
+The M7 straps (0.544 um at 8 um pitch per net) are there because pdngen drops every via stack that
+passes through a layer holding a strap, so with straps on M8 and M9 alone no stack reached the rails.
+The M7 straps carry the stacks from the rails up to M8 and take about 16% of the M7 tracks. Every
+connection from M6 up has its cut pitch set to keep the via spacing rules.
 
 The budget is 3% static drop per rail. We take it at the slow corner's 0.63 V, 18.9 mV, which is the
 smaller one, and the current at 0.7 V, which is the larger one. The power figures are estimates:

@@ -297,30 +297,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     puts "chain $chain: $length flops on $domains"
 }
-proc driven_flops {net depth} {
-    set flops {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match DFF* $master] && [[$iterm getMTerm] getName] eq "D"} {
-            lappend flops [$inst getName]
-        } elseif {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend flops {*}[driven_flops [$output getNet] [expr {$depth - 1}]]
-                }
-            }
-        }
-    }
-    return $flops
-}
-set synchronizer {}
-foreach inst [$block getInsts] {
-    if {[string match *sync_stage1* [$inst getName]]} {
-        lappend synchronizer [$inst getName] {*}[driven_flops [[$inst findITerm QN] getNet] 1]
-    }
-}
+source flow/synchronizers.tcl
+set synchronizer [synchronizer_stages $block]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set sync [expr {[$inst getName] in $synchronizer}]

@@ -54,8 +54,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export TNS_END_PERCENT = 10
-export PLACE_REPAIR_ITERATIONS = 300
+export TNS_END_PERCENT = 100
+export PLACE_REPAIR_ITERATIONS = 2000
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 

@@ -1,8 +1,7 @@
 # SETUP REPAIR
 # Setup is repaired against the slow corner, which binds every setup path here. Hold waits for the clock tree.
-# Its iterations are capped, because the remaining misses lie in the arithmetic and each further pass gains little.
 log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(PLACE_REPAIR_ITERATIONS) \
-    -skip_last_gasp -verbose
+    -verbose
 detailed_placement
 check_placement -verbose
 

@@ -38,3 +38,13 @@ timing views are estimates.
      - not routed
      - 139,744 placed (130,338 synthesized)
      - 306.18 x 153.09
+   * - :doc:`trial_cts`
+     - 216e5e6, SBG 8
+     - clock tree with setup and hold repair
+     - -188.2
+     - -46.2
+     - -101.7 after 14,767 hold buffers
+     - not routed
+     - not routed
+     - 155,211 after the tree
+     - 306.18 x 153.09

@@ -48,3 +48,13 @@ timing views are estimates.
      - not routed
      - 155,211 after the tree
      - 306.18 x 153.09
+   * - :doc:`pipelined_placement` (CI, full repair)
+     - 350af28, SBG 8
+     - detailed placement with repair of every endpoint
+     - -7.7
+     - -0.07
+     - not timed
+     - not routed
+     - not routed
+     - 139,754 placed (130,338 synthesized)
+     - 306.18 x 153.09

@@ -117,6 +117,22 @@ SRAMs. The tracker fills the west, the register port the west edge, the ingest t
 the descriptor and RE pins, the LLR FIFO the north-east under the LLR pins with the two demappers below
 it, and the combiner the pin channel between banks 1 and 2.
 
+Repair of every endpoint
+------------------------
+
+The cap was then lifted. A repair of every failing endpoint on this placed database reached -8.8 ps
+with 3 failing endpoints in 4.5 minutes on 3 threads, so the flow now repairs all endpoints
+(commit 350af28). The CI run of that commit, from an empty build folder, placed at:
+
+.. code-block:: text
+
+   worst slack max -7.7
+   tns max -73.4
+   lane0.product3[1][47]   -7.7   lane1.product3[0][71]   -4.8   demapper0.high_i3[23]   -4.6
+
+The placement repair took 346 seconds there, and the whole flow part of CI 34 minutes. What is left
+is the lanes' 12x12 MRC products and the demapper's split normalizing product, by under 8 ps.
+
 Not run
 -------
 

@@ -11,23 +11,24 @@ LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRA
 
 **Status: not signed off.** The RTL, the testbench, the constraints and the flow through detailed
 placement are in place and pass in CI. Placed timing at the slow corner misses the compute clock by
-51.9 ps (5.1% of the period). The clock tree, routing, GDS, hand-off views and a whole `signoff run`
-have not been run yet, and the RTL is not frozen. The figures below come from commit 216e5e6 and the
-run recorded in `runs/pipelined_placement.rst`.
+7.7 ps (0.8% of the period) on 5 endpoints. A trial clock tree showed port-setup and scan-hold work to
+do (`runs/trial_cts.rst`). Routing, GDS, hand-off views and a whole `signoff run` have not been run
+yet, and the RTL is not frozen. Bench figures come from commit 216e5e6 (the RTL has not changed since),
+placed figures from the CI run of commit 350af28 recorded in `runs/pipelined_placement.rst`.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | WNS -51.9 ps, TNS -6.2 ns after placement (ideal clocks, placement parasitics) | runs/pipelined_placement |
-| hold at SS and FF | 8 ps uncertainty | not timed yet | |
+| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | WNS -7.7 ps, TNS -0.07 ns after placement (ideal clocks, placement parasitics); -188 ps at the `llr_valid` port after a trial clock tree | runs/pipelined_placement, runs/trial_cts |
+| hold at SS and FF | 8 ps uncertainty | -102 ps after the trial tree and 14,767 hold buffers, mostly scan neighbours | runs/trial_cts |
 | register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; `signoff run --early` passes sdc, constrained, exceptions | CI |
 | scan shift | 100 MHz | 16 chains stitched; shift mode constrained; no shift simulation yet | runs/pipelined_placement |
 | port budgets | RE 407 ps, descriptor 458 ps, LLR 509 ps, register port 2.5 ns | in the SDC by mean clock arrival; passes `--early` | constraints/func.sdc |
 | throughput | 2 RE per cycle | 2000 RE per 1000 cycles | bench `workload` |
 | RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure, stall cycles not counted), RTL only | bench |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), RTL only | bench |
-| SLVT share | at most 25% of cells | 15.5% at synthesis, 10.5% placed | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | 15.5% at synthesis; 10.5% placed with the capped repair | scripts/vt_mix.py |
 | outline | 2:1 at 52% starting utilization | 306.18 x 153.09 um core, 52.1% at start | runs/pipelined_placement |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M8 and M9 plus M7 straps (see Open items) | flow/pdn.tcl |
 | static IR drop | 3% per rail | not analysed; 13.5 mV estimated in the plan | doc/plan.rst |
@@ -67,13 +68,14 @@ Python module and Python 3 with NumPy.
 
 ## Open items
 
-- Timing: 307 endpoints fail at placement, worst in the lanes' 12x12 MRC products and the halves of the
-  split lane and demapper products (-52 to -40 ps).
+- Timing: 5 endpoints fail at placement by up to 7.7 ps, in the lanes' 12x12 MRC products and the
+  demapper's split normalizing product. After the trial clock tree the `llr_valid` output misses by
+  188 ps and scan hold by 102 ps.
 - Size: the placed count is 2.7 times the planned 51,000. SBG is at 8, the end of its range nearest the
   planned size, so the planned size is corrected to the measured count. Nothing is padded or cut.
 - Power grid: pdngen drops via stacks that cross a strap layer, so the grid has M7 straps beside the M8
   and M9 straps. They take about 16% of the M7 tracks.
-- Not run yet: the clock tree with the SRAM clock pins hung on the register tree, routing, antenna
+- Not run yet: a clock tree that meets the port budgets and hold, routing, antenna
   repair, GDS, the hand-off views (`make views`), a whole `signoff run` (gate-level simulation,
   coverage, equivalence, crossings, timing with extracted parasitics at both corners, power, IR drop,
   DRC, LVS), the scan shift simulation through every chain, and both latency checks on the routed

@@ -66,6 +66,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
+# DETAILED ROUTING
+# The router writes its database only when it ends. Seven passes took the last route to about twenty
+# violations, after which passes of half an hour each removed one or two; what is left goes to the ECO stage.
+# Only the route stage reads this section; it stands before the global routing section, which ends the file.
+export DETAILED_ROUTE_END_ITERATION = 7
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -21,9 +21,48 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# ROUTING VIOLATIONS
+# The router stops after a fixed number of passes (DETAILED_ROUTE_END_ITERATION), so its report may still
+# list violations. Every signal net that it names there loses its wires and is routed again below. A report
+# line that is neither a violation's type, its sources nor its box stops the stage.
+proc drc_nets {report} {
+    set nets [dict create]
+    set count 0
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            incr count
+        } elseif {[string match "srcs:*" $line]} {
+            foreach src [lrange $line 1 end] {
+                if {[string match "net:*" $src]} {
+                    dict set nets [string range $src 4 end] 1
+                }
+            }
+        } elseif {$line ne "" && ![string match "bbox*" $line] && ![string match "congestion information*" $line]} {
+            close $file
+            error "eco: unread line in $report: $line"
+        }
+    }
+    close $file
+    puts "eco: $count routing violations on [dict size $nets] nets in $report"
+    return [dict keys $nets]
+}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+    error "eco: no routing report $drc_report"
+}
+set violation_nets {}
+foreach name [drc_nets $drc_report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend violation_nets $net
+    }
+}
+
 set setup_failing [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_failing [expr {[sta::worst_slack_cmd min] < 0}]
-if {!$setup_failing && !$hold_failing} {
+if {!$setup_failing && !$hold_failing && [llength $violation_nets] == 0} {
     puts "eco: nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
@@ -74,6 +113,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $violation_nets {
+    dict set touched [$net getName] $net
 }
 puts "eco: rerouting [dict size $touched] nets"
 dict for {name net} $touched {

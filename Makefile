@@ -31,7 +31,7 @@ hash_place = cat $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repa
 hash_cts = cat $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl; $(call config_section,CLOCK TREE)
 hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/layer_rc.tcl; $(call config_section,ROUTING)
 hash_route = cat $(RESULTS)/5_1_grt.odb; $(call config_section,ROUTING); $(call config_section,DETAILED ROUTING)
-hash_eco = cat $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/layer_rc.tcl
+hash_eco = cat $(RESULTS)/5_3_fillcell.odb $(REPORTS)/5_route_drc.rpt flow/eco.tcl flow/eco_pins.txt flow/layer_rc.tcl; $(call config_section,DETAILED ROUTING)
 hash_finish = cat $(RESULTS)/5_route.odb
 
 previous_synth :=
@@ -86,8 +86,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
+# ORFS's do-finish stops before the GDS, so the merge is named as well.
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
 synth floorplan place cts grt route eco finish: %: $(STAMPS)/%.done
@@ -168,7 +169,7 @@ views: $(STAMPS)/finish.done
 # The command's verdict is kept while the project's own checks still run after it. RECORD=--record renews
 # runs/signoff.csv.
 signoff: $(STAMPS)/finish.done
-	status=0; signoff run signoff/sapodilla_eq.toml --out build/signoff $(RECORD) || status=$$?; \
+	status=0; signoff run signoff/sapodilla_eq.toml --out build/signoff/sapodilla_eq $(RECORD) || status=$$?; \
 	$(MAKE) checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad vt-mix VT_NETLIST=$(RESULTS)/6_final.v \
 		|| status=1; \
 	exit $$status

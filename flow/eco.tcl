@@ -60,9 +60,32 @@ foreach name [drc_nets $drc_report] {
     }
 }
 
+# PORT BUFFERS
+# Every signal port meets one buffer and nothing else, so that the block's pins see one known cell. Timing
+# repair may remove a port's buffer; each port whose net reaches other cells gets a new one below.
+proc is_buffer {iterm} {
+    return [string match "BUF*" [[[$iterm getInst] getMaster] getName]]
+}
+set unbuffered_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
+    if {[llength [$net getBTerms]] == 1 && [llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]} {
+        continue
+    }
+    lappend unbuffered_ports $bterm
+}
+puts "eco: [llength $unbuffered_ports] ports without their own buffer"
+
 set setup_failing [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_failing [expr {[sta::worst_slack_cmd min] < 0}]
-if {!$setup_failing && !$hold_failing && [llength $violation_nets] == 0} {
+if {!$setup_failing && !$hold_failing && [llength $violation_nets] == 0 && [llength $unbuffered_ports] == 0} {
     puts "eco: nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
@@ -76,6 +99,33 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+set core [$block getCoreArea]
+foreach bterm $unbuffered_ports {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    set inner [odb::dbNet_create $block "port_net_$tag"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_$tag"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        # The port keeps its net and drives the buffer; the cells move to the buffer's output.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    } else {
+        # The driver keeps its net and its other loads; the port moves to the buffer's output.
+        $bterm disconnect
+        $bterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: buffer for port $name"
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -117,6 +167,26 @@ foreach inst [$block getInsts] {
 foreach net $violation_nets {
     dict set touched [$net getName] $net
 }
+set pins_file $::env(FLOW_DIR)/eco_pins.txt
+set file [open $pins_file r]
+while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set cut [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance for $line in $pins_file"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no connected pin $line in $pins_file"
+    }
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+}
+close $file
 puts "eco: rerouting [dict size $touched] nets"
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -125,8 +195,9 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# The routing layers are the floorplan's, kept in the database; the passes end where the route stage's do.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -108,3 +108,13 @@ timing views are estimates.
      - 4 after the ninth pass (M3 spacing to the supply's via stacks); stopped in the sixteenth
      - 149,196 after global-route repair (130,338 synthesized)
      - 306.18 x 153.09
+   * - :doc:`third_route`
+     - b5a7723, SBG 8
+     - detailed routing (seven passes), finish, GDS, whole sign-off run (SIGNOFF FAIL, 4 checks)
+     - -39.0 extracted (sign-off)
+     - -0.74
+     - met at every corner, +5.1 ps (sign-off)
+     - 0
+     - 7 in the router's report; sign-off routing: 4 M3 spacings to the supply's via stacks
+     - 154,207 in the final netlist (130,190 synthesized)
+     - 306.18 x 153.09

@@ -7,37 +7,38 @@ combiner adds the repetitions before normalization and a max-log demapper (QPSK 
 LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRAMs, built for a
 1017 ps compute clock.
 
-![Placed layout of the first route](runs/first_route_placement.png)
+![Routed layout of the third route](runs/third_route_routing.png)
 
-**Status: not signed off.** The outline that the RTL's synthesis gives at 52% starting utilization on a
-2:1 core is fixed in the floorplan: a die of 310.50 x 157.41 um (0.0489 mm2). The RTL is frozen at
-commit b5a7723 (SBG 8), which changed the register port after sign-off's crossings check failed on
-the laid-out RTL of 216e5e6 (`runs/second_route.rst`). The flow has run on 216e5e6 from RTL through
-global routing with no overflow and into detailed routing, which brought the violations from 30,043
-after its first pass to 4 after its ninth, all M3 spacings to the supply's via stacks
-(`runs/second_route.rst`, commit 97168a7). That run was stopped in its stubborn-tile passes, so there
-is no GDS, final netlist or whole `signoff run` yet. On b5a7723 the flow has reached global routing
-without overflow (M2 and M3 adjusted to 0.50 and 0.40, commit 3ee456b), with setup at -67.0 ps. The block is flat, so its timing
-is the flat timing of this one netlist.
+**Status: not signed off.** The whole `signoff run` on the routed block ends SIGNOFF FAIL: 24 checks
+pass and 4 fail, each with a row in `signoff/pending` (`runs/third_route.rst`, the run recorded in
+`runs/signoff.csv`): setup at the slow corner misses by 39.0 ps on 56 endpoints, one port register is
+clocked 74 ps from the others' mean (limit 50.85 ps) and 17 clock pins have 132 ps of slew at the
+typical corner, two scan ports meet logic without a buffer, and 4 M3 spacings to the supply's via
+stacks remain. Hold, LVS, DRC (sampled windows), IR drop, equivalence, gate-level simulation of the
+final netlist and the rest pass. The RTL is frozen at commit b5a7723 (SBG 8). The outline that the
+RTL's synthesis gives at 52% starting utilization on a 2:1 core is fixed in the floorplan: a die of
+310.50 x 157.41 um (0.0489 mm2). The figures come from the flow of commit add6f13 with the finish
+stage's GDS merge (the commit that adds `runs/third_route.rst`): `make signoff` rebuilds them from a
+clean checkout. The block is flat, so its timing is the flat timing of this one netlist.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | RTL 216e5e6: -41.8 ps at global route (TNS -0.19 ns, 15 endpoints, global-route parasitics) with M2 and M3 adjusted. RTL b5a7723: -67.0 ps at global route (TNS -5.83 ns, 381 endpoints). No extracted figure yet | runs/second_route |
-| hold at SS and FF | 8 ps uncertainty | met at FF at global route (20 ps margin) on both RTLs: 216e5e6 after 9,413 + 748 hold buffers, b5a7723 after 14,186 + 775 | runs/second_route |
+| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | -39.0 ps after extraction, 56 of 30,572 endpoints, TNS -0.743 ns (sign-off, RTL b5a7723); -67.0 ps at global route | runs/third_route, runs/signoff.csv |
+| hold at SS and FF | 8 ps uncertainty | met: +5.1 ps worst, every mode and corner (sign-off); 14,186 + 775 hold buffers | runs/third_route |
 | register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; `signoff run --early` passes sdc, constrained, exceptions | CI |
-| scan shift | 100 MHz | 16 chains in clock-group order; shift mode constrained at 10 ns; every chain shifts in gate-level simulation of the placed netlist of the first route, and both bad chain files fail | `make scan-shift scan-shift-bad` on that netlist, runs/first_route |
+| scan shift | 100 MHz | 16 chains in clock-group order; shift mode constrained at 10 ns and timed by sign-off; every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | `make scan-shift scan-shift-bad`, runs/third_route |
 | port budgets | RE 407 ps, descriptor 458 ps, LLR 509 ps, register port 2.5 ns | in the SDC by mean clock arrival; passes `--early` | constraints/func.sdc |
 | throughput | 2 RE per cycle | 2000 RE per 1000 cycles | bench `workload`, RTL |
-| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure, stall cycles not counted) on the RTL; sign-off's gate-level run of the synthesized netlist passes the bench's latency assertions | bench; `signoff run --only gatesim` (synthesized netlist) |
+| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure, stall cycles not counted); sign-off's gate-level runs of the synthesized and the final netlist pass the bench's latency assertions | bench; sign-off gatesim, runs/third_route |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), as above | as above |
 | coverage | 90% of lines and branches | 99.0% of lines, 96.9% of branches, no exclusion | `signoff run --only coverage`, CI |
-| SLVT share | at most 25% of cells | 15.5% at synthesis; 13.4% of 149,089 cells after global route (25 um leaf tree, runs/clock_tree_study) | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | 14.92% of 154,207 cells in the final netlist | scripts/vt_mix.py, runs/third_route |
 | outline | 2:1 at 52% starting utilization | 306.18 x 153.09 um core at 52.1%, fixed | doc/plan.rst, Outline |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power on M8 and M9 plus M7 straps (see Open items) | flow/pdn.tcl |
-| static IR drop | 3% per rail | not analysed yet; 13.5 mV estimated in the plan | doc/plan.rst |
-| size | about 51,000 cells as placed | 130,190 at synthesis at SBG 8 (b5a7723), the smallest planned SBG; 149,196 after the tree and repair on 216e5e6 | runs/second_route |
+| static IR drop | 3% per rail | sign-off ir passes (static, ideal supplies at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/third_route |
+| size | about 51,000 cells as placed | 130,190 at synthesis at SBG 8 (b5a7723), the smallest planned SBG; 154,207 in the final netlist | runs/third_route |
 
 ## Using the repository
 
@@ -45,7 +46,7 @@ is the flat timing of this one netlist.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the project's own checks (model, four-state X check, register-file proof, unit tests), and the flow through placement with its checks and `signoff run --early`, the three side by side |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages under `build/flow`, each redone only when the content of its inputs changed |
-| `make eco finish` | repair of the last violations on the routed database, then the finish stage again (written, not run yet); `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` give it sign-off's parasitics |
+| `make eco finish` | repair of the last violations on the routed database (setup and hold on extracted parasitics, a buffer for each port that meets logic directly, rerouting of the nets that the router's report names), then the finish stage again; `ECO_SPEF_SLOW` and `ECO_SPEF_FAST` give it sign-off's parasitics. Not yet part of `make signoff` |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run` with every check, then the project's own checks (those of `make checks`, the floorplan and pin check and its bad case, the scan shift through every chain and its bad cases, the SLVT share of the final netlist); `RECORD=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin placement) in `build/views` (not run yet) |
 | `make scan-shift`, `scan-shift-bad` | the scan shift check on `SCAN_NETLIST` (default the final netlist) |
@@ -76,19 +77,23 @@ Python module and Python 3 with NumPy.
 
 ## Open items
 
-- Routing: with M2 and M3 given less capacity in global routing (`flow/pre_grt.tcl`), detailed routing
-  of RTL 216e5e6 (8 threads) went from 30,043 violations after its first pass to 4 after its ninth, in
-  4 h 13 min with 43.7 GB of peak memory (`runs/second_route.rst`). All 4 are M3 spacings between signal
-  wires and the M3 pads of the supply's via stacks (M2 rails to M7 straps). Six more passes of 1 to 10
-  minutes did not remove them. The grid's two-cut V2 and V3 (from the cut pitch set for V6) give each
-  stack M3 pads across about ten M3 tracks; single cuts below M6 are the next thing to
-  try. The run was stopped with no routed database. There is no GDS, final netlist or whole `signoff run` yet, and no `runs/signoff.csv`. The scan shift check,
-  the SLVT share of the final netlist and the hand-off views wait for it too.
-- RTL b5a7723 (the register port change that sign-off's crossings check called for) has not been
-  detail-routed. Its tree stage left -55.0 ps on 791 endpoints and 14,186 hold buffers, where 216e5e6
-  left -20.9 ps on 4 endpoints and 9,413: the tree builder balances the 174 gated branches coarsely, and
-  a small change of placement moves their delays. At global route it is at -67.0 ps (TNS -5.83 ns, 381
-  endpoints), which the ECO stage or a better tree has to close.
+- Sign-off: the whole run fails on four checks, each in `signoff/pending` with its figure
+  (`runs/third_route.rst`): slack (setup -39.0 ps at SS on 56 endpoints; the worst path launches 75.7 ps
+  after it captures, behind a tracker clock gate), clocks (one port register 74 ps from the mean; 17 clock
+  pins with 132 ps of slew at TT), electrical (`scan_in[11]` and `scan_out[2]` meet logic with no buffer)
+  and routing (4 M3 spacings between signal wires and the M3 pads of the supply's via stacks). The ECO
+  stage (`make eco finish`) is written for the first three and the last: on sign-off's parasitics its
+  repair brought setup to -2.8 ps on 2 endpoints, but its first detailed route stopped with DRT-1231 on
+  two scan-enable pins; see `runs/third_route.rst` for where it stands.
+- Routing: detailed routing stops after seven passes (2 h 45 min at 8 threads, 46.2 GB peak) with the 7
+  violations that the ECO stage takes over. The grid's two-cut V2 and V3 put M3 pads across about ten M3
+  tracks at every M7 strap; a trial with single cuts from M2 to M7 gave about 9% more M3 and 8% more M5
+  tracks at global route, with no overflow and the same timing (`runs/third_route.rst`). It is not yet
+  routed, so the flow keeps the cut pitch.
+- The tree builder balances the 174 gated branches coarsely, and a small change of placement moves their
+  delays: on b5a7723 the tree stage left -55.0 ps on 791 endpoints and 14,186 hold buffers, where 216e5e6
+  left -20.9 ps on 4 endpoints and 9,413. The remaining setup misses and the port-register skew come from
+  this.
 - Detailed routing of this design needs about 44 GB, nearly all of the machine's 47 GB, so nothing
   large may run beside it.
 - Size: 130,190 cells at synthesis (b5a7723) and about 149,000 after the tree and repair, 2.9 times the planned

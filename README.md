@@ -82,7 +82,8 @@ Python module and Python 3 with NumPy.
   after it captures, behind a tracker clock gate), clocks (one port register 74 ps from the mean; 17 clock
   pins with 132 ps of slew at TT), electrical (`scan_in[11]` and `scan_out[2]` meet logic with no buffer)
   and routing (4 M3 spacings between signal wires and the M3 pads of the supply's via stacks). The ECO
-  stage (`make eco finish`) is written for the first three and the last: on sign-off's parasitics its
+  stage (`make eco finish`) is written for slack, electrical and routing (not for the clock tree's
+  skew and slew): on sign-off's parasitics its
   repair brought setup to -2.8 ps on 2 endpoints, but its first detailed route stopped with DRT-1231 on
   two scan-enable pins; see `runs/third_route.rst` for where it stands.
 - Routing: detailed routing stops after seven passes (2 h 45 min at 8 threads, 46.2 GB peak) with the 7
@@ -94,9 +95,9 @@ Python module and Python 3 with NumPy.
   delays: on b5a7723 the tree stage left -55.0 ps on 791 endpoints and 14,186 hold buffers, where 216e5e6
   left -20.9 ps on 4 endpoints and 9,413. The remaining setup misses and the port-register skew come from
   this.
-- Detailed routing of this design needs about 44 GB, nearly all of the machine's 47 GB, so nothing
-  large may run beside it.
-- Size: 130,190 cells at synthesis (b5a7723) and about 149,000 after the tree and repair, 2.9 times the planned
+- Detailed routing of this design needs about 46 GB, nearly all of the machine's 47 GB, so nothing
+  large may run beside it; the ECO stage's detailed route needs as much.
+- Size: 130,190 cells at synthesis (b5a7723) and 154,207 in the final netlist, 3.0 times the planned
   51,000. SBG is at 8, the end of its range nearest the planned size, so the planned size is
   corrected to the measured count. Nothing is padded or cut.
 - Power grid: pdngen drops via stacks that cross a strap layer, so the grid has M7 straps beside the M8

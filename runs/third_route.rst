@@ -160,3 +160,22 @@ a buffer. Setup repair on the locked placement resized 214 cells and cloned one,
 
 The stage wrote nothing. ``flow/eco_pins.txt`` now names these pins, and the stage destroys the wires of
 their nets with the others before it routes.
+
+ECO stage, second run
+---------------------
+
+The same stage with the two pins' nets destroyed as well (763 nets). Repair came to the same -2.8 ps.
+The detailed route's first pass ended with 2,939 violations (26.2 min, 47.8 GB peak, with swap), the
+second with 1,365 (24.4 min); the third stopped with DRT-1231 on another pin that the stage had not
+touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin tracker.state\[10\].loop_state\[1\]$_DFF_P_/D does not have access point
+
+The stage wrote nothing, so the recorded sign-off run stands for the routed block. The pin is added to
+``flow/eco_pins.txt``, but listing pins one run at a time costs about 50 minutes a run and has not
+converged: the first pass of the ECO's route puts about 3,000 violations back into a design that had 7,
+and pins beside the moved and resized cells lose their access. Not tried yet: destroying the wires of
+every net on the cells next to each changed cell, or moving the repairs and the port buffers ahead of
+detailed routing.

@@ -84,8 +84,9 @@ Python module and Python 3 with NumPy.
   and routing (4 M3 spacings between signal wires and the M3 pads of the supply's via stacks). The ECO
   stage (`make eco finish`) is written for slack, electrical and routing (not for the clock tree's
   skew and slew): on sign-off's parasitics its
-  repair brought setup to -2.8 ps on 2 endpoints, but its first detailed route stopped with DRT-1231 on
-  two scan-enable pins; see `runs/third_route.rst` for where it stands.
+  repair brought setup to -2.8 ps on 2 endpoints, but its detailed route stopped with DRT-1231 (a pin
+  without an access point, on cells it had not touched) in its first run after 18 minutes and in its
+  second in the third pass, so it has written no database (`runs/third_route.rst`).
 - Routing: detailed routing stops after seven passes (2 h 45 min at 8 threads, 46.2 GB peak) with the 7
   violations that the ECO stage takes over. The grid's two-cut V2 and V3 put M3 pads across about ten M3
   tracks at every M7 strap; a trial with single cuts from M2 to M7 gave about 9% more M3 and 8% more M5

@@ -71,6 +71,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # violations, after which passes of half an hour each removed one or two; what is left goes to the ECO stage.
 # Only the route stage reads this section; it stands before the global routing section, which ends the file.
 export DETAILED_ROUTE_END_ITERATION = 7
+# The rails' V1 arrays leave the database while the router runs (runs/route_memory.rst): they are 3.9 of the
+# router's 8.3 million fixed shapes, and every finished worker keeps a model of the shapes around it.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rail_vias_out.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rail_vias_in.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl

@@ -81,6 +81,56 @@ foreach net [$block getNets] {
 }
 puts "clock sinks moved off branch nets: $moved"
 
+# LEAF BUFFERS AT THEIR SINKS
+# The tree builder leaves some leaf buffers where their branch splits, beside the clock gate, so that the leaf
+# net runs up to 64 um to its registers. The fifth route's only clock-slew miss (63.5 ps at TT against 60) was
+# such a leaf: twelve registers within 10 x 10 um, 56 um from their buffer. Leaf clusters span at most the
+# clock tree section's 25 um, so a leaf buffer with a register more than 30 um away stands outside its
+# cluster. It moves to the centroid of its sinks, and the long wire then lies before it, where it loads one
+# buffer input in place of the registers. On the fifth route's tree stage this moved 73 of 1,314 leaf buffers,
+# and the worst estimated register clock slew at TT fell from 59.8 to 51.0 ps.
+set micron [$block getDbUnitsPerMicron]
+set leaf_limit [expr {30 * $micron}]
+set leaves_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $inst
+            if {[is_register $inst]} {
+                incr registers
+            }
+        }
+    }
+    if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set farthest 0
+    foreach sink $sinks {
+        lassign [$sink getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$farthest <= $leaf_limit} continue
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    $driver setLocation $x $y
+    puts [format "leaf buffer %s of %s moved %.1f um to its %d sinks (farthest was %.1f um)" [$driver getName] \
+        [$net getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}] [llength $sinks] \
+        [expr {$farthest / double($micron)}]]
+    incr leaves_moved
+}
+puts "leaf buffers moved to their sinks: $leaves_moved"
+detailed_placement
+
 # SRAM CLOCK PINS
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net two levels above the leaf of its
 # nearest ungated flop. The 25 fF clock pin then loads no flop leaf, and the SRAM clock comes a little ahead of the

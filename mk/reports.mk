@@ -5,7 +5,7 @@ REPORT_TREE := REPORT_ODB=$(RESULTS)/4_cts.odb REPORT_SDC=$(RESULTS)/4_cts.sdc
 REPORT_FINAL := REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=$(RESULTS)/6_final.sdc REPORT_SPEF=$(RESULTS)/6_final.spef
 report_run = openroad -exit -no_init -threads 2
 
-.PHONY: clock-report clock-report-bad hold-report hold-report-bad
+.PHONY: clock-report clock-report-bad hold-report hold-report-bad hold-estimate hold-estimate-bad
 
 clock-report:
 	mkdir -p $(REPORT_DIR)
@@ -36,3 +36,23 @@ hold-report-bad:
 	if $(REPORT_TREE) REPORT_CHAINS=$(REPORT_DIR)/scan_chains_bad.txt $(report_run) scripts/hold_report.tcl \
 		> $(REPORT_DIR)/hold_bad.txt 2>&1; then echo "hold report passed a damaged chain file"; exit 1; fi
 	grep "unparsed line" $(REPORT_DIR)/hold_bad.txt
+
+# ROUTED HOLD AGAINST ITS ESTIMATE
+# Fast-corner hold slack of every register and SRAM input, at the tree stage with estimated wires (with and
+# without its hold buffers) and on the final database, compared path by path.
+hold-estimate:
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_TREE) REPORT_CSV=$(REPORT_DIR)/hold_estimate_tree.csv $(report_run) scripts/hold_estimate.tcl
+	$(REPORT_TREE) REPORT_CSV=$(REPORT_DIR)/hold_estimate_unrepaired.csv $(report_run) scripts/hold_unrepaired.tcl
+	$(REPORT_FINAL) REPORT_CSV=$(REPORT_DIR)/hold_estimate_final.csv $(report_run) scripts/hold_estimate.tcl
+	set -o pipefail; python3 scripts/hold_compare.py $(REPORT_DIR)/hold_estimate_tree.csv \
+		$(REPORT_DIR)/hold_estimate_final.csv $(REPORT_DIR)/hold_estimate_unrepaired.csv | tee $(REPORT_DIR)/hold_estimate.txt
+
+# A parasitics file that does not exist must make the estimate fail.
+hold-estimate-bad:
+	mkdir -p $(REPORT_DIR)
+	if $(REPORT_FINAL) REPORT_SPEF=$(REPORT_DIR)/missing.spef REPORT_CSV=$(REPORT_DIR)/hold_estimate_bad.csv \
+		$(report_run) scripts/hold_estimate.tcl > $(REPORT_DIR)/hold_estimate_bad.txt 2>&1; \
+		then echo "hold estimate passed a missing parasitics file"; exit 1; fi
+	grep "cannot read .*missing.spef" $(REPORT_DIR)/hold_estimate_bad.txt
+	test ! -e $(REPORT_DIR)/hold_estimate_bad.csv

@@ -32,8 +32,7 @@ hash_cts = cat $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl; $(call
 hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/layer_rc.tcl; $(call config_section,ROUTING)
 hash_route = cat $(RESULTS)/5_1_grt.odb flow/rail_vias_out.tcl flow/rail_vias_in.tcl; $(call config_section,ROUTING); \
 	$(call config_section,DETAILED ROUTING)
-hash_eco = cat $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco_repair.tcl flow/eco.tcl flow/layer_rc.tcl \
-	flow/pre_grt.tcl flow/rail_vias_out.tcl flow/rail_vias_in.tcl; $(call config_section,DETAILED ROUTING)
+hash_eco = cat $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl flow/layer_rc.tcl
 hash_finish = cat $(RESULTS)/5_route.odb
 
 previous_synth :=
@@ -82,19 +81,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The routed database is extracted, and slew and capacitance misses on the extracted wires are repaired. Only
-# the cells that repair adds or resizes move, and only their nets are routed again. The last setup misses
-# are then repaired by threshold-voltage swaps alone on a second extraction, so no wire changes. The database
-# is written back as 5_route.odb, which the finish stage reads.
+# The last setup misses are repaired on the routed database by threshold-voltage swaps alone, so no wire
+# changes. The database is written back as 5_route.odb, which the finish stage reads.
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's parasitics; without them the stage extracts its own.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_routed \
-		EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SPEF=5_4_routed.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-		ECO_SPEF_ROUTED=$(RESULTS)/5_4_routed.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-		EXTRACT_ODB=5_4_repaired.odb EXTRACT_SPEF=5_4_eco.spef
+	$(if $(ECO_SPEF_SLOW),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SPEF_SLOW=$(RESULTS)/5_4_eco.spef ECO_SPEF_FAST=$(RESULTS)/5_4_eco.spef
+		ECO_SPEF_SLOW=$(or $(ECO_SPEF_SLOW),$(RESULTS)/5_4_eco.spef) ECO_SPEF_FAST=$(or $(ECO_SPEF_FAST),$(RESULTS)/5_4_eco.spef)
 	touch $@
 
 # ORFS's do-finish stops before the GDS, so the merge is named as well.

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_repaired.odb 5_1_grt.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

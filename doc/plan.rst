@@ -603,7 +603,12 @@ with leaf clusters of at most 25 um. Clock wires are estimated on M5. As built, 
 registers through 172 of the 174 clock gates. At the tree stage (SS, estimated wires) the 963 free
 registers see insertion delays of 408 to 570 ps, and the means of the gated branches lie between
 48 ps below and 22 ps above the free registers' mean. Registers that the builder leaves on a net that
-also drives its buffers are moved to the nearest leaf below. The port registers must stay within
+also drives its buffers are moved to the nearest leaf below. The builder also leaves some leaf buffers
+where their branch splits, beside the clock gate, up to 64 um from their registers. A leaf buffer
+with a register more than 30 um away, outside any 25 um cluster, is therefore moved to the centroid
+of its sinks before timing repair (73 of 1,314 leaves on the sixth route). The long wire then loads
+one buffer input in place of the registers. On the sixth route the worst register clock slew at TT
+was 41.5 ps against the limit of 60 ps. The port registers must stay within
 50.85 ps of their mean clock arrival, which bounds how far a branch with port registers may drift.
 
 

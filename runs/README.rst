@@ -141,3 +141,15 @@ timing views are estimates.
      - 0 in the router's report; sign-off routing: 1 M3 corner spacing
      - 153,917 in the final netlist (130,189 synthesized)
      - 306.18 x 153.09
+   * - :doc:`sixth_route`
+     - b5a7723, SBG 8
+     - tree stage to GDS from the fifth route's placement, with leaf buffers moved to their sinks, the
+       rails' V1 arrays out for the router and a slew repair with reroute in the ECO stage; whole
+       sign-off run (VERDICT)
+     - SETUP extracted (sign-off)
+     - 0
+     - met at every corner, HOLD ps (sign-off)
+     - 0
+     - 0 in the router's report and in sign-off's routing and drc checks
+     - CELLS in the final netlist (130,189 synthesized)
+     - 306.18 x 153.09

@@ -191,46 +191,59 @@ Run 3 went on past 10% and was stopped after about 4 minutes. At 20% the router 
 with the rail arrays out (run 14), against 27.7 GB in run 3 and 28.3 GB in the log of
 :doc:`fourth_route`.
 
-Proposed change
----------------
+In the flow
+-----------
 
-The rails' V1 arrays can leave the database for the router's run and come back before the stage writes
-``5_2_route.odb``. The M1 and M2 of each of the 1,301 arrays lie inside a rail wire of the same net, so
-the router still sees all of their metal, and V1 needs 18 nm between cuts. A signal via whose M1 and M2
-keep their 18 nm from the rails therefore keeps its cut 18 nm from the rail cuts as well. Pin access
-with the arrays out (run 13) found the same access points as :doc:`fourth_route` (19,110 generated,
-15,824 valid via access points, no pin without access). Track assignment differed slightly (59,245
-vertical wires in its second round against 59,250).
+The rails' V1 arrays now leave the database while the router runs and come back before the stage
+writes ``5_2_route.odb``. ``flow/rail_vias_out.tcl`` and ``flow/rail_vias_in.tcl`` are the route
+stage's ``PRE_DETAIL_ROUTE_TCL`` and ``POST_DETAIL_ROUTE_TCL``, and ``hash_route`` reads them. The
+first script stores every VDD and VSS via whose bottom layer is M1 (wire, via, origin and shape type)
+and destroys it. The second creates them again from that list. The M1 and M2 of each of the 1,301
+arrays lie inside a rail wire of the same net, so the router still sees all of their metal, and V1
+needs 18 nm between cuts. A signal via whose M1 and M2 keep their 18 nm from the rails therefore keeps
+its cut 18 nm from the rail cuts as well. On ``5_1_grt.odb`` of :doc:`fourth_route` the pair took out
+and put back 1,301 vias, and the supply nets' 141,533 shapes compared equal before and after.
 
-Two scripts would go into ``flow/`` and be named in the DETAILED ROUTING section of ``flow/config.mk``,
-and ``hash_route`` in the ``Makefile`` would read them.
+:doc:`sixth_route` is the first whole route with it (8 threads, the same end of seven passes):
 
-.. code-block:: make
+.. list-table::
+   :header-rows: 1
 
-   export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rail_vias_out.tcl
-   export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rail_vias_in.tcl
+   * - Route
+     - Peak of the process
+     - Router's peak
+     - Stage time
+     - Passes
+     - Wire
+     - Vias
+   * - :doc:`fourth_route`
+     - 46.6 GB
+     - 45.5 GB
+     - 1 h 26 min
+     - 5
+     - 630 mm
+     - 1,364,385
+   * - :doc:`fifth_route`
+     - 44.6 GB
+     - 43.6 GB
+     - 1 h 25 min
+     - 7
+     - 630 mm
+     - 1,365,225
+   * - :doc:`sixth_route`, V1 arrays out
+     - 31.7 GB
+     - 31.0 GB
+     - 1 h 20 min
+     - 4
+     - 631 mm
+     - 1,364,860
 
-.. code-block:: make
-
-   hash_route = cat $(RESULTS)/5_1_grt.odb flow/rail_vias_out.tcl flow/rail_vias_in.tcl; \
-   	$(call config_section,ROUTING); $(call config_section,DETAILED ROUTING)
-
-The first script stores every VDD and VSS via with M1 as its bottom layer (wire, via, origin and shape
-type) in ``::rail_vias`` and destroys it. The second creates them again from that list. On
-``5_1_grt.odb`` the pair took out and put back 1,301 vias, and the supply nets' 141,533 shapes
-compared equal before and after. On the platform's gcd example, routed by the stage's own script with
-the two scripts as ``PRE_DETAIL_ROUTE_TCL`` and ``POST_DETAIL_ROUTE_TCL``, the router's reports, the
-signal nets in DEF and the supply shapes were the same as in a route without them.
-
-Scaled by the memory per worker, the change would bring the route's peak from 46.6 GB to about 30 GB.
-This is an estimate, not a measurement.
+The first pass held 29.2 GB at its end (40.9 GB in the fifth route) and the second 31.0 GB
+(43.6 GB). The machine has 47 GB, so 15 GB are left beside the router.
 
 Not checked
 -----------
 
-- No whole route ran with the change, so its peak, runtime, violations, wirelength and via count are
-  not known. The run that decides must compare them with :doc:`fourth_route` (no violation after the
-  fifth pass, 630 mm, 1,364,385 vias), and sign-off's DRC must pass on the restored rails.
 - The router's own last check does not see the rail cuts while they are out. Only the argument above
   and sign-off's DRC cover spacing to them.
 - Sparser rail vias in ``flow/pdn.tcl`` (run 11) would need a new floorplan and an IR drop check, and

@@ -145,11 +145,11 @@ timing views are estimates.
      - b5a7723, SBG 8
      - tree stage to GDS from the fifth route's placement, with leaf buffers moved to their sinks, the
        rails' V1 arrays out for the router and a slew repair with reroute in the ECO stage; whole
-       sign-off run (VERDICT)
-     - SETUP extracted (sign-off)
+       sign-off run (SIGNOFF OPEN on one scan-enable net's slew, in signoff/pending)
+     - +4.0 extracted (sign-off)
      - 0
-     - met at every corner, HOLD ps (sign-off)
+     - met at every corner, +7.2 ps (sign-off)
      - 0
      - 0 in the router's report and in sign-off's routing and drc checks
-     - CELLS in the final netlist (130,189 synthesized)
+     - 153,926 in the final netlist (130,189 synthesized)
      - 306.18 x 153.09

@@ -124,7 +124,67 @@ Neither was tried in this run, because each needs a new global and detailed rout
 Final sign-off
 --------------
 
-RESULTS
+The whole run on the rebuilt database (``make signoff RECORD=--record``, 22 min, routing the longest
+check) ended::
+
+    OPEN  electrical   7 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    SIGNOFF OPEN sapodilla_eq (not signed off): 27 passed; open: electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - This run
+     - Fifth route
+   * - setup at SS (func)
+     - +4.0 ps
+     - +0.4 ps
+   * - hold at FF
+     - +7.2 ps
+     - +7.6 ps
+   * - register clock slew at TT
+     - 41.5 ps of 60
+     - 63.5 ps
+   * - data slew at SS
+     - 468 ps of 320 on one net (open)
+     - met
+   * - port skew (clk, SS)
+     - 35.9 ps of 50.85
+     - 35.5 ps
+   * - static drop
+     - 1.53% (10.7 mV)
+     - 1.42% (9.9 mV)
+   * - power on the workload (TT)
+     - 74.6 mW
+     - 74.6 mW
+   * - cells in the final netlist
+     - 153,926
+     - 153,917
+   * - hold buffers (tree stage and global route)
+     - 13,962 + 749
+     - 13,896 + 901
+   * - M7 tracks under supply shapes
+     - 3.4%
+     - 3.4%
+   * - detailed routing, peak and time
+     - 31.7 GB, 1 h 20 min
+     - 44.6 GB, 1 h 25 min
+
+The gate-level runs of the bench on the final and the synthesized netlists pass (gatesim 24 of 24), so
+both latency bounds hold on the routed netlist: 18 cycles RE to LLR (20 under backpressure, limit 20)
+and 41 cycles DMRS to phasor (42, limit 44). The rise of the drop by 0.11 points was not traced.
+
+``make views`` built the hand-off set from this database in 11 min and passed its checks. Timed from
+the views alone: func +4.0 ps at SS and +7.2 ps at FF, shift +5,405.4 ps and +8.0 ps, equal to
+sign-off. All 82,241 supply shapes of M8 and M9 lie in a pin or an obstruction of their layer.
+
+.. image:: sixth_route_routing.png
 
 Hold buffers and the routed hold
 --------------------------------
@@ -200,4 +260,9 @@ spacing did not recur in this run's new route.
 Open
 ----
 
-OPEN
+- Electrical slew of one scan-enable net (row of ``signoff/pending``). The fix belongs in the
+  global-route stage and needs a new route.
+- The hold margin by class (above) is not in the flow, and the combiner SRAMs' late clocks still cost
+  about 1,700 hold buffers.
+- This run started from the fifth route's placement. Its stage hashes equal those of a clean
+  checkout, but no run from an empty build folder was made with this flow.

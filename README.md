@@ -40,7 +40,7 @@ Measured on the sixth route (flow of commit 8aff6bb, RTL b5a7723) unless the sou
 | RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim, runs/sixth_route |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), as above | as above |
 | coverage | 90% of lines and branches | passes, no exclusion | sign-off coverage, CI |
-| SLVT share | at most 25% of cells | SLVTSHARE of 153,926 cells in the final netlist | scripts/vt_mix.py, runs/sixth_route |
+| SLVT share | at most 25% of cells | 15.00% of 153,926 cells in the final netlist | scripts/vt_mix.py, runs/sixth_route |
 | outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.1%, die 48,875.8 um2 | doc/plan.rst, Outline; sign-off goals |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps on M9 only, with stack pads on M3 to M8 (3.4% of M7's tracks, 16.1% on the fourth route) | flow/pdn.tcl, floorplan check |
 | static IR drop | 3% per rail | 1.53% worst (10.7 mV; static, fed at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/sixth_route |

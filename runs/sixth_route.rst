@@ -186,6 +186,21 @@ sign-off. All 82,241 supply shapes of M8 and M9 lie in a pin or an obstruction o
 
 .. image:: sixth_route_routing.png
 
+Release run
+-----------
+
+``signoff run signoff/sapodilla_eq.toml --release`` on the same database, from commit 88844ff with
+this run's ``runs/signoff.csv`` and the one row of ``signoff/pending`` in place, took 27 min and
+ended::
+
+    FAIL  electrical   7 of 13 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL sapodilla_eq (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+The release bars admit no open row, so release 1.0 is not made. The electrical row has had one attempt
+at a fix, the slew repair with reroute above, beside the driver sizes that were timed.
+
 Hold buffers and the routed hold
 --------------------------------
 

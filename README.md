@@ -50,7 +50,11 @@ Measured on the sixth route (flow of commit 8aff6bb, RTL b5a7723) unless the sou
 
 ## Release 1.0
 
-Release 1.0 is not made. RELEASETEXT What is signed off is therefore nothing yet. The views that
+Release 1.0 is not made. `signoff run signoff/sapodilla_eq.toml --release` on the sixth route's
+database, run from commit 88844ff, ended SIGNOFF FAIL with 28 checks passing, the record check among
+them, and failed only on electrical, the open row of `signoff/pending`. That row has had one attempt
+at a fix (a slew repair with reroute that stopped in the router), not three, and the release bars
+admit no open row. What is signed off is therefore nothing yet. The views that
 `make views` builds from the sixth route's database pass their own checks (setup +4.0 ps at SS and hold +7.2 ps at FF in the functional mode, timed from the views alone, `runs/sixth_route.rst`), so the
 hand-off set exists for integration trials. To rebuild everything from a clean checkout:
 `make signoff RECORD=--record`, then `make views`.

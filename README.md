@@ -74,8 +74,8 @@ hand-off set exists for integration trials. To rebuild everything from a clean c
 | `make route-image` | the routed picture of the final GDS |
 | `make scan-shift`, `scan-shift-bad` | the scan shift check on `SCAN_NETLIST` (default the final netlist) |
 
-`.ci/run` calls `make -j3 ci`, which took 26 minutes from a fresh clone with an empty HOME (commit
-6dadf36, rc 0, at low priority beside a detailed route). Threads are pinned by `NUM_CORES` (default
+`.ci/run` calls `make -j3 ci`, which took 27 minutes from a fresh clone with an empty HOME (commit
+5995800, rc 0). Threads are pinned by `NUM_CORES` (default
 8). Detailed routing needs about 32 GB with the rails' V1 arrays out (`runs/route_memory.rst`).
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's

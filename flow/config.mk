@@ -78,4 +78,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rail_vias_in.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+# On the sixth route's global-route database the repair after setup repair took 1 net at 0%, 7 nets (14 buffers)
+# at 5% and 13 nets (26 buffers) at 10%; at 10% the estimated fast-corner hold fell from +12.9 to -12.0 ps.
+export SLEW_REPAIR_MARGIN = 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -153,3 +153,14 @@ timing views are estimates.
      - 0 in the router's report and in sign-off's routing and drc checks
      - 153,926 in the final netlist (130,189 synthesized)
      - 306.18 x 153.09
+   * - :doc:`seventh_route`
+     - b5a7723, SBG 8
+     - clean rebuild: synthesis to GDS from an empty build folder, with a slew repair after the
+       global-route stage's setup repair; whole sign-off run (SIGNOFF PASS, nothing pending)
+     - +3.2 extracted (sign-off)
+     - 0
+     - met at every corner, +5.8 ps (sign-off)
+     - 0
+     - 0 in the router's report and in sign-off's routing and drc checks
+     - 153,940 in the final netlist (130,189 synthesized)
+     - 306.18 x 153.09

@@ -7,57 +7,64 @@ combiner adds the repetitions before normalization and a max-log demapper (QPSK 
 LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRAMs, built for a
 1017 ps compute clock.
 
-![Routed layout of the sixth route, M2 to M7](runs/sixth_route_routing.png)
+![Routed layout of the seventh route, M2 to M7](runs/seventh_route_routing.png)
 
-**Status: not signed off.** The sixth route (`runs/sixth_route.rst`) took the frozen RTL from the fifth
-route's placed database, whose synthesis, floorplan and placement hash equal to this commit's, through
-the tree stage, routing, the ECO stage and finish with the flow of commit 8aff6bb. Its whole sign-off
-run ended SIGNOFF OPEN: 27 checks pass, and electrical slew on one scan-enable net is open as the only
-row of `signoff/pending`. The fifth route's two misses, clock slew at TT and one M3 corner spacing, are
-gone. Setup at the slow corner closes with 4.0 ps to spare and hold at the fast corner with 7.2 ps.
-The supply straps lie on M9 alone, so signals have M1 to M7 to themselves. The project's own checks
-on the final netlist pass in the same command. The RTL is frozen at commit b5a7723 (SBG 8) and the die
-is 310.50 x 157.41 um (0.0489 mm2), fixed at RTL freeze. The last run from an empty build folder is
-the fifth route (flow of 1c50b73). Every stage of the flow at this commit hashes equal to the sixth
-route's, so `make signoff` from a clean checkout repeats it. The block is flat, so its timing is the
-flat timing of this one netlist.
+**Status: signed off (SIGNOFF PASS).** The seventh route (`runs/seventh_route.rst`) is a clean
+rebuild: `make signoff RECORD=--record` from a fresh clone of commit f6f4271 with an empty build
+folder, synthesis to GDS, then the whole sign-off run, which ended SIGNOFF PASS with 28 checks passing
+and nothing in `signoff/pending`. The project's own checks on the final netlist pass in the same
+command. Setup at the slow corner closes with 3.2 ps to spare and hold at the fast corner with 5.8 ps
+(on an SRAM address pin, whose view is typical-only, so an estimate). The sixth route's one miss, data
+slew on a scan-enable net, is gone: the global-route stage now repairs slew again after its setup
+repair (`flow/post_grt.tcl`). The supply straps lie on M9 alone, so signals have M1 to M7 to
+themselves. The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x 157.41 um (0.0489
+mm2), fixed at RTL freeze. Every stage of the flow at this commit hashes equal to the seventh route's.
+The block is flat, so its timing is the flat timing of this one netlist.
 
 ## Targets and measured results
 
-Measured on the sixth route (flow of commit 8aff6bb, RTL b5a7723) unless the source says otherwise.
+Measured on the seventh route (clean rebuild of commit f6f4271, RTL b5a7723) unless the source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +4.0 ps after extraction (sign-off), after the ECO stage's threshold-voltage swaps; -51.1 ps at global route | runs/sixth_route, runs/signoff.csv |
-| hold at SS and FF | 8 ps uncertainty | met: +7.2 ps worst (FF), every mode and corner; 13,962 + 749 hold buffers | runs/sixth_route |
-| clock slew at TT | 60 ps | met: 41.5 ps worst (63.5 ps on the fifth route, before the leaf buffers moved to their sinks) | runs/sixth_route |
-| data slew | 320 ps (the kit's limit) | **missed**: 468 ps at SS on 111 pins of one scan-enable net | runs/sixth_route, signoff/pending |
-| port skew | 50.85 ps | 35.9 ps (`demapper0.valid[4]`, SS) | runs/sixth_route |
-| register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | runs/sixth_route |
-| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 982 or 983 on each `clk` chain; shift timed by sign-off at 10 ns; every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | runs/sixth_route |
+| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +3.2 ps after extraction (sign-off), after the ECO stage's threshold-voltage swaps; -49.7 ps at global route | runs/seventh_route, runs/signoff.csv |
+| hold at SS and FF | 8 ps uncertainty | met: +5.8 ps worst (FF, an SRAM address pin: estimate), every mode and corner; 13,962 + 749 hold buffers | runs/seventh_route |
+| clock slew at TT | 60 ps | met: 41.0 ps worst | runs/seventh_route |
+| data slew | 320 ps (the kit's limit) | met: 273.6 ps worst at SS (468 ps on one scan-enable net in the sixth route, before the slew repair after global route's setup repair) | runs/seventh_route |
+| port skew | 50.85 ps | 32.2 ps (`demapper0.valid[4]`, SS) | runs/seventh_route |
+| register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | runs/seventh_route |
+| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 982 or 983 on each `clk` chain; shift timed by sign-off at 10 ns; every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | runs/seventh_route |
 | port budgets | RE 407 ps, descriptor 458 ps, LLR 509 ps, register port 2.5 ns | in the SDC by mean clock arrival; sign-off slack passes in both modes | constraints/func.sdc |
 | throughput | 2 RE per cycle | 2000 RE per 1000 cycles | bench `workload` |
-| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim, runs/sixth_route |
+| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim, runs/seventh_route |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), as above | as above |
 | coverage | 90% of lines and branches | passes, no exclusion | sign-off coverage, CI |
-| SLVT share | at most 25% of cells | 15.00% of 153,926 cells in the final netlist | scripts/vt_mix.py, runs/sixth_route |
+| SLVT share | at most 25% of cells | 15.00% of 153,940 cells in the final netlist | scripts/vt_mix.py, runs/seventh_route |
 | outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.1%, die 48,875.8 um2 | doc/plan.rst, Outline; sign-off goals |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps on M9 only, with stack pads on M3 to M8 (3.4% of M7's tracks, 16.1% on the fourth route) | flow/pdn.tcl, floorplan check |
-| static IR drop | 3% per rail | 1.53% worst (10.7 mV; static, fed at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/sixth_route |
+| static IR drop | 3% per rail | 1.54% worst (10.8 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/seventh_route |
 | power | none | 74.6 mW on the workload at TT (SRAMs from typical-only views, an estimate) | runs/signoff.csv |
-| routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/sixth_route |
-| size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 153,926 in the final netlist | runs/sixth_route |
+| routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/seventh_route |
+| size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 153,940 in the final netlist | runs/seventh_route |
 
 ## Release 1.0
 
-Release 1.0 is not made. `signoff run signoff/sapodilla_eq.toml --release` on the sixth route's
-database, run from commit 88844ff, ended SIGNOFF FAIL with 28 checks passing, the record check among
-them, and failed only on electrical, the open row of `signoff/pending`. That row has had one attempt
-at a fix (a slew repair with reroute that stopped in the router), not three, and the release bars
-admit no open row. What is signed off is therefore nothing yet. The views that
-`make views` builds from the sixth route's database pass their own checks (setup +4.0 ps at SS and hold +7.2 ps at FF in the functional mode, timed from the views alone, `runs/sixth_route.rst`), so the
-hand-off set exists for integration trials. To rebuild everything from a clean checkout:
-`make signoff RECORD=--record`, then `make views`.
+Release 1.0 is commit 94649d3 on the seventh route's database. `signoff run
+signoff/sapodilla_eq.toml --release`, run from that commit with its `runs/signoff.csv` in place, ended
+SIGNOFF PASS: 29 checks pass, the record check among them (18 of 18 figures within 2% of
+`runs/signoff.csv`); frozen, antenna, rebuilt, levels and faults are not applicable. Both latency
+bounds hold in that run's gate-level simulation of the final netlist (gatesim 24 of 24: RE to LLR 18
+cycles, 20 under backpressure, limit 20; DMRS to phasor 41, 42 under backpressure, limit 44).
+
+Signed off: the flat block at 1017 ps in both modes (func, shift) at SS, TT and FF, with the figures
+of the table above. Not signed off: figures that rest on the SRAMs'
+typical-only views (their paths, power and drop are estimates), and the open items below, none of
+which the sign-off limits judge as a miss. The hand-off views (`make views`, `runs/seventh_route.rst`)
+give setup +3.2 ps at SS and hold +5.8 ps at FF in the functional mode, timed from the views alone.
+
+To rebuild release 1.0 from a clean checkout of its commit: `make signoff RECORD=--record` (about 4 h
+at 8 threads, 32 GB for detailed routing), then `make views` and
+`signoff run signoff/sapodilla_eq.toml --release --out build/signoff-release`.
 
 ## Using the repository
 
@@ -74,8 +81,9 @@ hand-off set exists for integration trials. To rebuild everything from a clean c
 | `make route-image` | the routed picture of the final GDS |
 | `make scan-shift`, `scan-shift-bad` | the scan shift check on `SCAN_NETLIST` (default the final netlist) |
 
-`.ci/run` calls `make -j3 ci`, which took 27 minutes from a fresh clone with an empty HOME (commit
-5995800, rc 0). Threads are pinned by `NUM_CORES` (default
+`.ci/run` calls `make -j3 ci`, which took 24 minutes from a fresh clone with an empty HOME (commit
+775cadc, rc 0, beside a running global route); the flow part through placement is the longest, and
+its checks on the placed design run side by side. Threads are pinned by `NUM_CORES` (default
 8). Detailed routing needs about 32 GB with the rails' V1 arrays out (`runs/route_memory.rst`).
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's
@@ -102,12 +110,8 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Open items
 
-- Data slew: one scan-enable net (`net35061`, 121 loads over 99 um behind one `BUFx6f`) reaches 468 ps
-  at SS against the kit's 320 ps. The global-route stage's setup repair removed its second buffer and
-  no later step repairs slew. A slew repair with reroute on the routed database stopped with
-  DRT-1231, so the fix is in the global-route stage (`SKIP_BUFFER_REMOVAL = 1`, or a slew repair after
-  its setup repair) and needs a new route. Row of `signoff/pending`.
-- Setup closes with 4.0 ps at SS, after the ECO stage.
+- Margins are thin: setup closes with 3.2 ps at SS after the ECO stage, and hold with 5.8 ps at FF on
+  an SRAM address pin, whose view is typical-only.
 - Hold buffers: 14,711. At the tree stage 8,554 sit on scan links within one leaf or one clock gate.
   The flow's 20 ps hold margin places them, and on the fifth route the routed hold of same-leaf scan
   links lay at most 9.6 ps below its estimate, against 17.8 to 28.5 ps for other paths near the
@@ -118,9 +122,7 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 - The tree builder balances the 172 gated branches of `clk` to within -48 and +22 ps of the free
   registers at the tree stage. Beyond moving leaf buffers to their sinks, no branch balancing of the
   project's own is in the flow.
-- The last run from an empty build folder is the fifth route. The sixth started from its placement,
-  whose stage hashes equal this commit's.
-- Size: 130,189 cells at synthesis and 153,926 in the final netlist, 3.0 times the planned 51,000. SBG
+- Size: 130,189 cells at synthesis and 153,940 in the final netlist, 3.0 times the planned 51,000. SBG
   is at 8, the end of its range nearest the planned size. Nothing is padded or cut. The sign-off limits
   file plans 102,000 cells; its size check (synthesized cells at most 1.5 times the plan) passes.
 - The `RF_PHASOR` register window holds 32 entries, so SBG above 16 would need it moved (integration

@@ -81,9 +81,9 @@ at 8 threads, 32 GB for detailed routing), then `make views` and
 | `make route-image` | the routed picture of the final GDS |
 | `make scan-shift`, `scan-shift-bad` | the scan shift check on `SCAN_NETLIST` (default the final netlist) |
 
-`.ci/run` calls `make -j3 ci`, which took 24 minutes from a fresh clone with an empty HOME (commit
-775cadc, rc 0, beside a running global route); the flow part through placement is the longest, and
-its checks on the placed design run side by side. Threads are pinned by `NUM_CORES` (default
+`.ci/run` calls `make -j3 ci`, which took 18 minutes from a fresh clone with an empty HOME on an
+otherwise idle machine (commit ccddd35, rc 0); the flow part through placement is the longest, and its
+checks on the placed design run side by side. Threads are pinned by `NUM_CORES` (default
 8). Detailed routing needs about 32 GB with the rails' V1 arrays out (`runs/route_memory.rst`).
 
 Tools the project needs, all used where they are installed: the `signoff` command (the project's

@@ -65,6 +65,9 @@ export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Scan links within one clock leaf: routed hold lay at most 9.6 ps below its estimate (flow/hold_class.tcl).
+# Read by the tree stage and global route, so global route's hash takes this section too.
+export HOLD_SLACK_MARGIN_SAME_LEAF = 10
 
 # DETAILED ROUTING
 # The router writes its database only when it ends. Seven passes took the last route to about twenty

@@ -207,7 +207,10 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/hold_class.tcl
+hold_class_exclude
 repair_timing_helper
+hold_class_repair
 detailed_placement
 check_placement -verbose
 global_connect

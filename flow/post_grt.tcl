@@ -1,4 +1,4 @@
-# SLEW AND CAPACITANCE AFTER THE SETUP REPAIR
+# HOLD BY CLASS, SLEW AND CAPACITANCE AFTER THE SETUP REPAIR
 # The stage repairs slew and capacitance first and setup and hold after, and the setup repair may take out a
 # buffer that the first repair put in. On the sixth route it removed the second of two buffers on a scan-enable
 # net of 121 loads over 99 um, and sign-off measured 0.468 ns at the slow corner against 0.32 ns on 111 of its
@@ -19,6 +19,8 @@ puts [format "post_grt: after setup repair %d slew and %d capacitance violations
 
 set insts_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+# The scan links within one clock leaf, left out of the stage's hold repair by pre_grt.tcl, get theirs here.
+hold_class_repair
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt

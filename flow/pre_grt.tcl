@@ -11,3 +11,9 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.25
 
 source $::env(FLOW_DIR)/layer_rc.tcl
+
+# HOLD MARGIN BY CLASS
+# The stage's timing repair leaves the scan links within one clock leaf to post_grt.tcl, which repairs them with
+# their own margin (flow/hold_class.tcl).
+source $::env(FLOW_DIR)/hold_class.tcl
+hold_class_exclude

@@ -65,6 +65,14 @@ export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Each SRAM's clock leads the leaf of its nearest free register by SRAM_CLOCK_LEAD ps at the slow corner, so
+# that its writers meet its 50 ps input hold with their own clock-to-output delay (flow/post_cts.tcl). Its leaf
+# buffer is driven from the register tree through repeaters at most SRAM_CLOCK_REPEATER_SPACING um apart,
+# each stage taken as SRAM_CLOCK_STAGE_DELAY ps when the source is chosen (37 to 43 ps per 50 um stage of BUFx12
+# at SS in a tree-stage trial on the seventh route's placement).
+export SRAM_CLOCK_LEAD = 100
+export SRAM_CLOCK_REPEATER_SPACING = 50
+export SRAM_CLOCK_STAGE_DELAY = 40
 # Scan links within one clock leaf: routed hold lay at most 9.6 ps below its estimate (flow/hold_class.tcl).
 # Read by the tree stage and global route, so global route's hash takes this section too.
 export HOLD_SLACK_MARGIN_SAME_LEAF = 10

@@ -132,12 +132,37 @@ puts "leaf buffers moved to their sinks: $leaves_moved"
 detailed_placement
 
 # SRAM CLOCK PINS
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net two levels above the leaf of its
-# nearest ungated flop. The 25 fF clock pin then loads no flop leaf, and the SRAM clock comes a little ahead of the
-# flops, which its input hold and its read paths both want (its inputs had over 700 ps of setup slack). The tree is
-# walked down from its root through buffers only, so that a branch behind a clock gate is never taken.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, so that its 25 fF clock pin loads no flop leaf. Its
+# clock leads the registers that write it: the SRAM wants 50 ps of input hold, and when its clock came after
+# theirs (the five combiner SRAMs 50 to 73 ps after the free registers at SS on the seventh route's tree stage,
+# fed from a net 160 to 220 um away), its inputs took about 1,800 hold buffers. The leaf buffer is therefore
+# driven through repeaters from the net on the way from the register tree's root to the leaf of the SRAM's
+# nearest free register that lets the SRAM clock lead that leaf by SRAM_CLOCK_LEAD at the slow corner, the
+# deepest such net, so that the SRAM shares as much of the tree with the registers as it can. The read data
+# leave the SRAM 218 ps after its clock (typical-only view), so an early clock costs its read paths no hold.
+# The tree is walked down from its root through buffers only, so that a branch behind a clock gate is never
+# taken.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set spacing [expr {$::env(SRAM_CLOCK_REPEATER_SPACING) * $micron}]
+proc sram_clock_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "post_cts: the clock net [$net getName] has no driving cell"
+}
+proc sram_clock_driver_location {net} {
+    return [[[sram_clock_driver_pin $net] getInst] getLocation]
+}
+# Latest arrival at the driver's output, in ps, with the tree's clocks propagated
+proc sram_clock_driver_arrival {net} {
+    set inst [sta::find_instance [[[sram_clock_driver_pin $net] getInst] getName]]
+    return [get_property [get_pins -of_objects $inst -filter "direction == output"] arrival_max_rise]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry pin root
@@ -173,16 +198,21 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    for {set level 0} {$level < 2} {incr level} {
-        foreach iterm [$source getITerms] {
+    # The nets from that leaf up to the register tree's root, root first.
+    set path [list $source]
+    while {1} {
+        set parent ""
+        foreach iterm [[lindex $path 0] getITerms] {
             if {[$iterm isOutputSignal]} {
-                set parent [[[$iterm getInst] findITerm A] getNet]
-                if {$parent ne "NULL" && [dict exists $ungated [$parent getName]]} {
-                    set source $parent
+                set input [[$iterm getInst] findITerm A]
+                if {$input ne "NULL" && [$input getNet] ne "NULL" && [dict exists $ungated [[$input getNet] getName]]} {
+                    set parent [$input getNet]
                 }
                 break
             }
         }
+        if {$parent eq ""} break
+        set path [linsert $path 0 $parent]
     }
 
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
@@ -193,12 +223,58 @@ foreach entry $::sram_clock_pins {
         $buffer setLocation [expr {[$macro_box xMax] + 2700}] $y
     }
     $buffer setPlacementStatus PLACED
+    lassign [$buffer getLocation] buffer_x buffer_y
+
+    # The source is the deepest net on that path from which the SRAM's clock, through its repeaters and leaf
+    # buffer, leads the leaf by SRAM_CLOCK_LEAD at the slow corner.
+    set target [expr {[sram_clock_driver_arrival [lindex $path end]] - $::env(SRAM_CLOCK_LEAD)}]
+    set source [lindex $path 0]
+    for {set level [expr {[llength $path] - 1}]} {$level >= 0} {incr level -1} {
+        set candidate [lindex $path $level]
+        lassign [sram_clock_driver_location $candidate] candidate_x candidate_y
+        set length [expr {abs($buffer_x - $candidate_x) + abs($buffer_y - $candidate_y)}]
+        set stages [expr {max(1, int(ceil(double($length) / $spacing))) + 1}]
+        set estimate [expr {[sram_clock_driver_arrival $candidate] + $stages * $::env(SRAM_CLOCK_STAGE_DELAY)}]
+        if {$estimate <= $target} {
+            set source $candidate
+            break
+        }
+    }
     set leaf [odb::dbNet_create $block "clknet_sram_$index"]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $source
+
+    # Repeaters from the source's driver to the leaf buffer along an L (across, then along the SRAM's edge):
+    # the first beside the driver, so that the tree net takes one buffer input and no wire, and the rest
+    # evenly, at most SRAM_CLOCK_REPEATER_SPACING apart.
+    lassign [sram_clock_driver_location $source] driver_x driver_y
+    set across [expr {abs($buffer_x - $driver_x)}]
+    set length [expr {$across + abs($buffer_y - $driver_y)}]
+    set repeaters [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    set feed $source
+    for {set step 1} {$step <= $repeaters} {incr step} {
+        set distance [expr {($step - 1) * $length / $repeaters}]
+        if {$distance <= $across} {
+            set x [expr {$driver_x + ($buffer_x > $driver_x ? $distance : -$distance)}]
+            set y $driver_y
+        } else {
+            set x $buffer_x
+            set y [expr {$driver_y + ($buffer_y > $driver_y ? 1 : -1) * ($distance - $across)}]
+        }
+        set repeater [odb::dbInst_create $block $buffer_master "clkbuf_sram_${index}_$step"]
+        $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+        $repeater setPlacementStatus PLACED
+        set wire [odb::dbNet_create $block "clknet_sram_${index}_$step"]
+        $wire setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $wire
+        set feed $wire
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf
     $pin connect $leaf
-    puts "[[$pin getInst] getName] clocked by clkbuf_sram_$index from [$source getName]"
+    puts [format "%s clocked by clkbuf_sram_%d from %s (%.1f ps), %.1f um away, through %d repeaters, target %.1f ps" \
+        [[$pin getInst] getName] $index [$source getName] [sram_clock_driver_arrival $source] \
+        [expr {$length / double($micron)}] $repeaters $target]
     incr index
 }
 

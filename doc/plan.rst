@@ -595,6 +595,14 @@ As built at SBG 8 there are 14,794 scan flops. Chain 0 holds the 58 ``reg_clk`` 
 port has a buffer of its own. Chains are stitched in clock-group order, so that most links join flops
 of one leaf or one clock gate.
 
+A scan link from the ``QN`` of one ``SDFH`` to the ``SI`` of the next has only 15 to 20 ps of hold
+slack at FF, so the flow's hold margin of 20 ps would buffer nearly every link. That margin covers the
+gap between the estimated wires of the tree stage and the routed ones. For links between two flops of
+one leaf the gap was at most 9.6 ps on the fifth route (routed hold against its estimate, path by path),
+while links between two leaves of one gate lost up to 18.6 ps. The links within one leaf are therefore
+repaired with a margin of 10 ps, in a step of their own after the tree stage's and global route's
+repair, and every other endpoint keeps 20 ps.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -668,11 +676,15 @@ Floorplan
 - The floorplan script finds the macros by query and places them from these rules, with a halo
   around each macro.
 - The SRAMs' clock pins join the register tree after clock tree synthesis, so that the macros are not
-  clocked far ahead of the flops. Each SRAM gets a leaf buffer of its own, fed from the ungated tree
-  two levels above a flop leaf. The aim was a clock a little ahead of the flops. As built, the five
-  combiner SRAMs take their clock from a net whose driver is 160 to 220 um away, and their clocks
-  come 40 to 60 ps after the free registers at SS, so their inputs carry about 1,700 hold buffers
-  (fifth route record).
+  clocked far ahead of the flops as the builder's own macro tree would clock them. Each SRAM gets a
+  leaf buffer of its own beside its clock pin, and its clock must lead the registers that write it,
+  because the SRAM's input hold is 50 ps. Until the seventh route the leaf buffer was fed from the
+  ungated tree two levels above a flop leaf, up to 220 um away without a repeater, and the five combiner
+  SRAMs' clocks came 50 to 73 ps after the free registers at SS. Their inputs then took about 1,800 hold
+  buffers. Now the leaf buffer is fed through a tap buffer beside its source's driver and repeaters at
+  most 50 um apart, from the deepest net on the path from the tree's root to the SRAM's nearest free
+  leaf that lets the SRAM clock lead that leaf by 100 ps at SS. The read data leave the SRAM 218 ps
+  after its clock in its typical-only view, so the read paths lose no hold.
 
 Pins
 ~~~~

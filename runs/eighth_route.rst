@@ -1,0 +1,122 @@
+Eighth route
+============
+
+The seventh route closed with 13,962 hold buffers at the tree stage and 749 more at global route,
+nearly a tenth of its 153,940 cells. This run takes the two largest classes of those buffers at
+their cause and is again a clean rebuild: ``make signoff RECORD=--record`` from a fresh clone with an
+empty build folder, 8 threads, on the frozen RTL (b5a7723, SBG 8).
+
+Hold buffers by class before the change
+---------------------------------------
+
+From ``make hold-report`` on the seventh route's tree stage (fast corner, estimated wires; a chain of
+buffers is classed by the worst hold path through its ends):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Skew p50 (ps)
+     - Cause
+   * - scan link, same leaf
+     - 5,663
+     - 0.3
+     - 20 ps hold margin on links with 15 to 20 ps of slack
+   * - scan link, same gate, other leaf
+     - 2,925
+     - 3.6
+     - hold margin
+   * - functional, between two gated branches
+     - 2,307
+     - 31.7
+     - branch offsets
+   * - SRAM inputs
+     - 1,788
+     - 105
+     - SRAM clocks 50 to 73 ps after their writers, 50 ps SRAM hold
+   * - from input ports
+     - 531
+     -
+     - input minimum delay of 0
+   * - the rest
+     - 748
+     -
+     -
+
+Hold margin by class
+--------------------
+
+A scan link within one leaf has clocks within 1 ps at both ends, so only the margin asks for its
+buffers. The 20 ps margin stands for the gap between the tree stage's estimated wires and the routed
+ones. On the fifth route (routed hold against its estimate, path by path) that gap was at most 9.6 ps
+for these links where the path kept its cells (9,530 links, 99.9% within 6.3 ps). Where a later stage
+changed the path's cells, by a buffer on the ``QN`` net for its functional loads or a faster flop from
+the ECO stage, it reached 15.2 ps. Links between two leaves of one gate lost up to 18.6 ps even with the
+same cells, so they keep the full margin.
+
+``flow/hold_class.tcl`` takes the ``SI`` pins of the same-leaf links out of the hold checks
+(``set_false_path -hold -to``) while the tree stage's and global route's own repair runs, and puts them
+back and repairs them at ``HOLD_SLACK_MARGIN_SAME_LEAF`` (10 ps) after it. The exception lives only in
+that session and is removed before the stage writes its constraints. The global-route repair catches
+the paths whose cells change after the tree stage, and the ECO stage undoes any swap that takes fast
+hold below 2 ps.
+
+SRAM clocks ahead of their writers
+----------------------------------
+
+The SRAMs' inputs want 50 ps of hold in their typical-only views, and the combiner SRAMs' clocks came
+after the registers that write them. Their leaf buffers were fed from a net two levels above the leaf
+of the nearest free register, 160 to 220 um away without a repeater. The tree stage in
+``flow/post_cts.tcl`` now walks from that leaf to the root and feeds the leaf buffer, through a tap
+buffer beside the source's driver and repeaters at most 50 um apart, from the deepest net that lets
+the SRAM clock lead the leaf by ``SRAM_CLOCK_LEAD`` (100 ps at SS). Each stage is taken as 40 ps in
+that choice. The read data leave an SRAM 218 ps after its clock, so the read side needs no hold
+buffers for it.
+
+Tree-stage trials
+-----------------
+
+Each trial ran the tree stage alone on the seventh route's placement (4 threads, about 16 to 20 min).
+Figures after the stage's repair, at estimated wires. The seventh route's own tree stage ran at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold buffers
+     - Setup WNS (ps) / TNS (ns) / endpoints
+     - Notes
+   * - seventh route
+     - 13,962
+     - -29.4 / -3.34 / 288
+     - hold left at -22.0 ps on ``estimator.odd_memory`` ``wd_in[20]``
+   * - margin by class
+     - 8,963
+     - -29.4 / -3.34 / 288
+     - 9,905 same-leaf links repaired at 10 ps, none needed a buffer; hold met at 20 ps elsewhere
+   * - and SRAM source one net below the clock port, repeaters from it
+     - 7,708
+     - -29.4 / -4.12 / 318
+     - that net is the clock port buffer's (102 ps), since the builder's five-buffer delay chain sits
+       below it; SRAM clocks 138 to 266 ps ahead, and 674 new hold buffers on reads into
+       gated registers, 454 of them at SS
+   * - and source chosen by arrival, first repeater on a wire from the tree net
+     - 7,478
+     - -37.1 / -9.63 / 640
+     - about 290 um of wire and five buffer inputs hung on ``clknet_0_clk_regs`` slowed the free
+       registers against the gated branches
+   * - and a tap buffer beside the source's driver (the flow now)
+     - 7,164
+     - -29.4 / -3.97 / 313
+     - SRAM clocks lead the free mean by 87 to 107 ps (the even estimator SRAM by 167 ps); free mean
+       497.4 ps against 496.4, branch offsets -48.9 to +21.3 ps against -47.9 to +22.3
+
+By class on the last trial: same-leaf scan links 0, SRAM inputs 13, scan links between leaves of one
+gate 3,022, functional between gated branches 2,564, from input ports about 580.
+
+.. code-block:: text
+
+   hold_class: 9905 scan inputs within one clock leaf left out of the 20 ps hold repair, for one of 10 ps after it
+   [INFO RSZ-0032] Inserted 7164 hold buffers.
+   hold_class: repaired 9905 scan inputs within one clock leaf at 10 ps, 0 hold buffers added

@@ -5,7 +5,8 @@ The plan of Sapodilla-EQ was reviewed twice against the requirements and fixed b
 written. The first review worked cases through ordinary operation (R), limits, errors and mode changes
 (L), and the budgets (B). The second review worked the fixed plan again (S). Each fix is part of the
 design specification and the interface specification. The change of the supply grid to straps on M9
-alone was reviewed the same way, by one reviewer with the requirements and the grid (G).
+alone was reviewed the same way, by one reviewer with the requirements and the grid (G), and so were
+the SRAMs' early clocks and the hold margin by class (C).
 
 The checks named in the last column are these:
 
@@ -244,6 +245,33 @@ and on the RTL, where it passes.
        V9 width and spacing rules, and a strap fed only at its ends adds about 12 mV.
      - The integration notes state the connection, an explicit V9 array and the feed along each strap.
      - integration notes, Power
+   * - C1
+     - medium
+     - The SRAM clock's lead over the registers has no upper bound, and the 218 ps read delay does not
+       scale with the corner. The even estimator SRAM leads the free mean by 167 ps at SS. A register
+       that captures its read data on the latest free leaf (527.8 ps) would miss hold at SS by about
+       22 ps with OCV on the SRAM arc, while the same path has +54 ps at FF.
+     - None in the flow. The tree stage's and global route's hold repair work at SS and FF alike, so
+       such a path takes buffers, not a miss. In the tree-stage trial reads into other branches took 43
+       buffers (2 chains for SS).
+     - sign-off hold at SS on the final layout, ``make hold-report``
+   * - C2
+     - low
+     - The lead is taken against the SRAM's nearest free leaf at SS, not against its writers at FF. A
+       writer on the earliest gated branch (48.9 ps below the free mean) would leave a lead of about
+       51 ps and miss FF hold at the SRAM input by about 3 ps before repair.
+     - None. The combiner SRAMs' writers sit 4 ps from the free mean, and the tree-stage trial left
+       13 hold buffers on SRAM inputs, against 1,788 before.
+     - ``make hold-report`` (SRAM input class), sign-off hold at FF
+   * - C3
+     - low
+     - The 10 ps margin for scan links within one leaf rests on their 9.6 ps worst gap between the tree
+       stage and the routed hold where the path keeps its cells. Where a later stage changes them (a
+       buffer on the ``QN`` net at global route, a faster flop from the ECO stage) the gap reached
+       15.2 ps, and such a link starting at 15 ps would end at -0.2 ps.
+     - The plan names the two later guards: global route repairs the class again at 10 ps on its own
+       parasitics, and the ECO stage undoes any swap that takes fast hold below 2 ps.
+     - sign-off hold at FF on the eighth route, whose scan inputs carry the class
 
 The register file's write-through on all four read ports and the rule that W1 wins over W0, which the
 tracker and the register port rely on, are proved by k-induction with SymbiYosys (smtbmc and z3) in

@@ -601,7 +601,9 @@ gap between the estimated wires of the tree stage and the routed ones. For links
 one leaf the gap was at most 9.6 ps on the fifth route (routed hold against its estimate, path by path),
 while links between two leaves of one gate lost up to 18.6 ps. The links within one leaf are therefore
 repaired with a margin of 10 ps, in a step of their own after the tree stage's and global route's
-repair, and every other endpoint keeps 20 ps.
+repair, and every other endpoint keeps 20 ps. Where a later stage changes such a path's cells the gap
+reached 15.2 ps. Two guards cover that: global route repairs the class again on its own parasitics,
+and the ECO stage undoes any threshold-voltage swap that takes fast-corner hold below 2 ps.
 
 Clock tree
 ~~~~~~~~~~

@@ -120,3 +120,35 @@ gate 3,022, functional between gated branches 2,564, from input ports about 580.
    hold_class: 9905 scan inputs within one clock leaf left out of the 20 ps hold repair, for one of 10 ps after it
    [INFO RSZ-0032] Inserted 7164 hold buffers.
    hold_class: repaired 9905 scan inputs within one clock leaf at 10 ps, 0 hold buffers added
+
+Gated branch balance (trial, not in the flow)
+---------------------------------------------
+
+Between gated branches the tree builder leaves offsets of -48.9 to +21.3 ps from the free mean at SS
+(-40.4 to -1.6 ps at FF), and 2,564 hold buffers sit on functional paths between two gated branches.
+One more trial on the flow above put ``BUFx4`` stages in front of the clock pin of every gate whose
+registers came more than 10 ps before the mean of all gated registers, measured in the tree stage's
+own session (midpoint of the early and late arrival, which there spans SS and FF). The target came
+out at 387.9 ps, and 32 branches took 43 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Hold buffers
+     - Between gated branches
+     - Setup WNS (ps) / TNS (ns) / endpoints
+   * - the flow (above)
+     - 7,164
+     - 2,564 (skew p50 31.1 ps)
+     - -29.4 / -3.97 / 313
+   * - early branches delayed
+     - 6,852
+     - 2,305 (skew p50 28.0 ps)
+     - -49.4 / -0.52 / 24
+
+The delay took 312 hold buffers and most of the failing endpoints away, but the worst setup path got
+20 ps worse: ``lane0.product3`` is captured by a branch that was left alone and launched by lane 0's
+gates, four of which were delayed. The routed-database ECO closed 18 ps on the seventh route, so this
+change was not taken into the flow. A balance that keeps setup would have to weigh each pair of
+branches by its paths' slack in both directions, which this trial did not do.

@@ -425,6 +425,68 @@ foreach pin [get_pins -quiet */CLK] {
 puts [format "eco: %d clock drivers over %d ps at the slow corner, %d swapped, worst register clock slew now %.1f ps" \
     [llength $slow_drivers] $clock_slew_limit $slew_swaps $worst_clock_slew]
 
+# SRAM CLOCKS AT THE FAST CORNER
+# An SRAM input below the hold margin at the fast corner means that the SRAM's clock leads its writers by less
+# on routed wires than the tree stage planned: on the eighth route combiner bank 2 missed by 3.1 ps, with its
+# inputs repaired to 20 ps on estimated wires. Every cell of that SRAM's own clock path (its tap, repeaters
+# and leaf buffer, clkbuf_sram_N) moves one flavour faster, so that the SRAM clocks earlier. The swaps stay
+# if the worst hold slack rises and setup stays at or above zero or its worst.
+set sram_indices {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_net [[$inst findITerm clk] getNet]
+    if {$clock_net ne "NULL" && [regexp {^clknet_sram_([0-9]+)$} [$clock_net getName] -> index]
+            && $index ni $sram_indices} {
+        lappend sram_indices $index
+    }
+}
+set sram_swaps 0
+foreach index $sram_indices {
+    set names [list clkbuf_sram_$index]
+    for {set step 1} {[$block findInst clkbuf_sram_${index}_$step] ne "NULL"} {incr step} {
+        lappend names clkbuf_sram_${index}_$step
+    }
+    lassign [timing_state] setup_worst setup_total hold_worst
+    set swapped [dict create]
+    foreach name $names {
+        set master [[$block findInst $name] getMaster]
+        set twin [faster_twin $master]
+        if {$twin eq "" || ([flavour $twin] eq "SL" && $slvt_cells >= $slvt_limit)} continue
+        dict set timer_insts $name [sta::find_instance $name]
+        swap_cell $name $twin
+        if {[flavour $twin] eq "SL"} {
+            incr slvt_cells
+        }
+        dict set swapped $name $master
+    }
+    lassign [timing_state] new_setup_worst new_setup_total new_hold_worst
+    if {[dict size $swapped] && $new_hold_worst > $hold_worst && $new_setup_worst >= min($setup_worst, 0)} {
+        dict for {name master} $swapped {
+            if {![dict exists $original $name]} {
+                dict set original $name [$master getName]
+            }
+            dict incr steps "clock [flavour $master] -> [flavour [[$block findInst $name] getMaster]]"
+            incr sram_swaps
+        }
+        set verdict kept
+    } else {
+        dict for {name master} $swapped {
+            if {[flavour [[$block findInst $name] getMaster]] eq "SL"} {
+                incr slvt_cells -1
+            }
+            swap_cell $name $master
+        }
+        set verdict undone
+    }
+    puts [format "eco: SRAM clock %s, %d cells one flavour faster, %s, worst hold %.1f -> %.1f ps, worst setup %.1f -> %.1f ps" \
+        $index [dict size $swapped] $verdict $hold_worst $new_hold_worst $setup_worst $new_setup_worst]
+}
+puts "eco: [llength $sram_indices] SRAM clocks with an input below $hold_margin ps hold at the fast corner, $sram_swaps cells swapped"
+
 # TIMING AFTER
 set after [timing_summary]
 print_summary after $after

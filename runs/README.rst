@@ -164,3 +164,15 @@ timing views are estimates.
      - 0 in the router's report and in sign-off's routing and drc checks
      - 153,940 in the final netlist (130,189 synthesized)
      - 306.18 x 153.09
+   * - :doc:`eighth_route`
+     - b5a7723, SBG 8
+     - clean rebuild with the hold margin by class and the SRAM clocks ahead of their writers; the ECO
+       stage, finish and the whole sign-off run redone with the ECO's SRAM-clock step (SIGNOFF PASS,
+       nothing pending)
+     - +3.2 extracted (sign-off)
+     - 0
+     - met at every corner, +2.2 ps (sign-off); 7,448 hold buffers
+     - 0
+     - 0 in the router's report and in sign-off's routing and drc checks
+     - 146,687 in the final netlist (130,189 synthesized)
+     - 306.18 x 153.09

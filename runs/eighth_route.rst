@@ -121,6 +121,140 @@ gate 3,022, functional between gated branches 2,564, from input ports about 580.
    [INFO RSZ-0032] Inserted 7164 hold buffers.
    hold_class: repaired 9905 scan inputs within one clock leaf at 10 ps, 0 hold buffers added
 
+Stages
+------
+
+Synthesis, floorplan and placement repeated the seventh route: the floorplan and placed databases
+are byte-identical to it (``cmp``). The tree stage at 8 threads wrote a database byte-identical to the
+last trial above at 4 threads, in 14 min: setup -29.4 ps on 313 endpoints, 7,164 hold buffers.
+
+Global routing ended without overflow (M2 42.8%, M3 37.7%, M7 0.3% of capacity), 835.5 mm, in 52 min.
+Its hold repair at 20 ps placed 283 buffers (seventh route 749) and the same-leaf class took one more::
+
+    hold_class: repaired 9905 scan inputs within one clock leaf at 10 ps, 1 hold buffers added
+    post_grt: after slew repair (margin 5%) 0 slew and 0 capacitance violations, worst slew slack 18.8 ps, 16 cells added
+    worst slack max -50.21
+    worst slack min 10.70
+
+Detailed routing, with the rails' V1 arrays out, went from 28,518 violations after the first pass to
+2,870, 1,534, 13 and 0, in 1 h 19 min at a peak of 30.9 GB. Wire: 618.8 mm (seventh route 630.9),
+1,324,950 vias, M7 1.5 mm. The netlist has 146,687 cells after global route, against 153,926 in the
+seventh route's.
+
+ECO and a hold miss at an SRAM
+------------------------------
+
+The ECO stage's swaps took setup at SS from -17.0 to +3.2 ps (38 cells, 6 of them launch-branch clock
+cells), but its own extraction showed hold at FF at -3.1 ps before any swap, on three inputs of combiner
+bank 2::
+
+    eco: before fast hold  worst     -3.1 ps, total       -5.6 ps
+
+    -3.05  combiner.banks[2].memory.macro/wd_in[5]   from combiner.out_lane0_num_i[5]
+    -1.44  combiner.banks[2].memory.macro/wd_in[56]  from combiner.out_lane0_weight[12]
+    -1.09  combiner.banks[2].memory.macro/wd_in[59]  from combiner.out_lane0_weight[15]
+
+These inputs had been repaired to 20 ps on estimated wires at the tree stage and at global route, so
+their routed hold lay at least 23 ps below the estimate, more than the 17.8 ps seen for data and SRAM
+inputs on the fifth route. We did not split that loss between the SRAM's clock path and the data path.
+The SRAM clock's lead is the cheaper lever (design review C2), so the ECO stage now moves the tap, repeaters and leaf buffer of such an SRAM's clock one flavour faster and keeps
+the swap only if the worst hold rises and setup holds. On this route's database::
+
+    eco: SRAM clock 2, 3 cells one flavour faster, kept, worst hold -3.1 -> 2.2 ps, worst setup 3.2 -> 3.2 ps
+
+The first sign-off run of this database, started before the fix, had passed 17 checks and failed its
+slack check (34 of 36 items) when it was stopped, with routing, drc, IR and the remaining checks not
+yet finished. The ECO stage, the finish stage and the whole sign-off run were then repeated with the
+fix, in the same build folder (``make signoff RECORD=--record`` at commit 67fdb24, where every stage
+before the ECO hashes equal).
+
+Sign-off
+--------
+
+``SIGNOFF PASS sapodilla_eq: 28 passed``, nothing pending; the project's own checks in the same
+command pass. Figures from the run (``runs/signoff.csv``), against the seventh route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh route
+     - Eighth route
+   * - setup, SS (ps)
+     - +3.2
+     - +3.2 (``demapper0.low_i3[22]``)
+   * - hold, FF (ps)
+     - +5.8 (SRAM address pin)
+     - +2.2 (combiner bank 2 ``wd_in[5]``, estimate)
+   * - hold on scan links within one leaf, FF (ps)
+     - not measured
+     - +9.6 worst of 9,905 (``tracker.error_est[15]``)
+   * - hold buffers, tree stage + global route
+     - 13,962 + 749
+     - 7,164 + 284
+   * - cells in the final netlist, SLVT share
+     - 153,940, 15.00%
+     - 146,687, 15.80%
+   * - port skew, SS (ps, limit 50.85)
+     - 32.2
+     - 31.2
+   * - register clock slew, TT (ps, limit 60)
+     - 41.0
+     - 45.0
+   * - data slew (ps, limit 320)
+     - 273.6
+     - 286.5 at FF, 277.9 at SS
+   * - static IR drop
+     - 1.54%
+     - 1.43% (10.0 mV, VSS)
+   * - power, TT (mW, estimate)
+     - 74.6
+     - 74.0
+   * - wire (mm)
+     - 630.9
+     - 618.8
+
+The routed hold of the same-leaf scan links, at least +9.6 ps at FF with 8 ps uncertainty, sits where
+the class margin put it, so the 10 ps margin's guard (design review C3) held on this route.
+
+Hold buffers by class on the final database
+-------------------------------------------
+
+From ``make hold-report`` (fast corner, sign-off's SPEF; the last column counts buffers added after
+the tree stage):
+
+.. code-block:: text
+
+   Hold buffers named holdN: 7448 in 6232 chains
+     from the earlier stage (hold_tree.csv): 7164, added since: 284, earlier ones gone: 0
+   end              launch/capture                 buffers chains skew_p50  later
+   scan neighbour   clk same gate, other leaf        3069   3021      3.7     33
+   functional       clk gate to other gate           2661   1990     31.4     98
+   scan neighbour   clk free, other leaf              461    297     14.5     39
+   functional       clk gated to free                 435    343     60.4     59
+   functional       from port desc_data               272    136        -      0
+   SRAM input       clk gated to free                  26     26     -3.1     12
+
+Scan links within one leaf carry none, and SRAM inputs 26 (1,788 on the seventh route).
+
+Clock tree
+----------
+
+From ``make clock-report`` (SS) at the tree stage and on the final database:
+
+.. code-block:: text
+
+   tree stage:  free registers: 963 on 49 leaves, insertion 330.0 to 527.8, mean 497.4
+                gate offsets from the free mean: -48.9 to +21.3, mean -12.1
+                port registers: 432, insertion 457.0 to 519.7, mean 480.1
+   final:       free registers: 963 on 49 leaves, insertion 298.3 to 468.3, mean 449.7
+                gate offsets from the free mean: -50.2 to +22.2, mean -11.6
+                port registers: 432, insertion 402.9 to 461.1, mean 430.5
+                SRAM clocks from the free mean: -97.6 to -79.5 ps (combiner), -151.4 and -90.3 ps (estimator)
+
+The lowest free-register insertion in both lines is the even estimator SRAM's clock, which the report
+counts with the free leaves.
+
 Gated branch balance (trial, not in the flow)
 ---------------------------------------------
 

@@ -7,45 +7,48 @@ combiner adds the repetitions before normalization and a max-log demapper (QPSK 
 LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRAMs, built for a
 1017 ps compute clock.
 
-![Routed layout of the seventh route, M2 to M7](runs/seventh_route_routing.png)
+![Routed layout of the eighth route, M2 to M7](runs/eighth_route_routing.png)
 
-**Status: signed off (SIGNOFF PASS).** The seventh route (`runs/seventh_route.rst`) is a clean
-rebuild: `make signoff RECORD=--record` from a fresh clone of commit f6f4271 with an empty build
-folder, synthesis to GDS, then the whole sign-off run, which ended SIGNOFF PASS with 28 checks passing
-and nothing in `signoff/pending`. The project's own checks on the final netlist pass in the same
-command. Setup at the slow corner closes with 3.2 ps to spare and hold at the fast corner with 5.8 ps
-(on an SRAM address pin, whose view is typical-only, so an estimate). The sixth route's one miss, data
-slew on a scan-enable net, is gone: the global-route stage now repairs slew again after its setup
-repair (`flow/post_grt.tcl`). The supply straps lie on M9 alone, so signals have M1 to M7 to
-themselves. The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x 157.41 um (0.0489
-mm2), fixed at RTL freeze. Every stage of the flow at this commit hashes equal to the seventh route's.
-The block is flat, so its timing is the flat timing of this one netlist.
+**Status: signed off (SIGNOFF PASS).** The eighth route (`runs/eighth_route.rst`) is a clean
+rebuild: `make signoff RECORD=--record` from a fresh clone of commit de4b87d with an empty build
+folder, synthesis to the routed database. Its first ECO left hold at the fast corner at -3.1 ps on
+three inputs of combiner bank 2, so the ECO stage gained a step for SRAM clocks (commit 67fdb24), and
+`make signoff RECORD=--record` in the same folder then redid the ECO stage, the finish stage and the
+whole sign-off run, which ended SIGNOFF PASS with 28 checks passing and nothing in
+`signoff/pending`. Every earlier stage hashes equal at that commit. The project's own checks on the
+final netlist pass in the same command. Setup at the slow corner closes with 3.2 ps to spare and hold
+at the fast corner with 2.2 ps (on an SRAM data input, whose view is typical-only, so an estimate).
+Against the seventh route, scan links within one clock leaf are repaired with a hold margin of their
+own (10 ps), and each SRAM's clock leads the registers that write it by about 100 ps, which together
+halve the hold buffers (14,711 to 7,448). The supply straps lie on M9 alone, so signals have M1 to M7
+to themselves. The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x 157.41 um (0.0489
+mm2), fixed at RTL freeze. The block is flat, so its timing is the flat timing of this one netlist.
 
 ## Targets and measured results
 
-Measured on the seventh route (clean rebuild of commit f6f4271, RTL b5a7723) unless the source says otherwise.
+Measured on the eighth route (clean rebuild of commits de4b87d and 67fdb24, RTL b5a7723) unless the source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +3.2 ps after extraction (sign-off), after the ECO stage's threshold-voltage swaps; -49.7 ps at global route | runs/seventh_route, runs/signoff.csv |
-| hold at SS and FF | 8 ps uncertainty | met: +5.8 ps worst (FF, an SRAM address pin: estimate), every mode and corner; 13,962 + 749 hold buffers | runs/seventh_route |
-| clock slew at TT | 60 ps | met: 41.0 ps worst | runs/seventh_route |
-| data slew | 320 ps (the kit's limit) | met: 273.6 ps worst at SS (468 ps on one scan-enable net in the sixth route, before the slew repair after global route's setup repair) | runs/seventh_route |
-| port skew | 50.85 ps | 32.2 ps (`demapper0.valid[4]`, SS) | runs/seventh_route |
-| register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | runs/seventh_route |
-| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 982 or 983 on each `clk` chain; shift timed by sign-off at 10 ns; every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | runs/seventh_route |
+| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +3.2 ps after extraction (sign-off), after the ECO stage's threshold-voltage swaps; -50.2 ps at global route | runs/eighth_route, runs/signoff.csv |
+| hold at SS and FF | 8 ps uncertainty | met: +2.2 ps worst (FF, an SRAM data input: estimate), +9.6 ps on scan links within one leaf, every mode and corner; 7,164 + 284 hold buffers | runs/eighth_route |
+| clock slew at TT | 60 ps | met: 45.0 ps worst | runs/eighth_route |
+| data slew | 320 ps (the kit's limit) | met: 286.5 ps worst (FF; 277.9 ps at SS) | runs/eighth_route |
+| port skew | 50.85 ps | 31.2 ps (`tracker.product_imag_low[2]`, SS) | runs/eighth_route |
+| register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | runs/eighth_route |
+| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 982 or 983 on each `clk` chain; shift timed by sign-off at 10 ns; every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | runs/eighth_route |
 | port budgets | RE 407 ps, descriptor 458 ps, LLR 509 ps, register port 2.5 ns | in the SDC by mean clock arrival; sign-off slack passes in both modes | constraints/func.sdc |
 | throughput | 2 RE per cycle | 2000 RE per 1000 cycles | bench `workload` |
-| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim, runs/seventh_route |
+| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim, runs/eighth_route |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), as above | as above |
 | coverage | 90% of lines and branches | passes, no exclusion | sign-off coverage, CI |
-| SLVT share | at most 25% of cells | 15.00% of 153,940 cells in the final netlist | scripts/vt_mix.py, runs/seventh_route |
+| SLVT share | at most 25% of cells | 15.80% of 146,687 cells in the final netlist | scripts/vt_mix.py, runs/eighth_route |
 | outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.1%, die 48,875.8 um2 | doc/plan.rst, Outline; sign-off goals |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps on M9 only, with stack pads on M3 to M8 (3.4% of M7's tracks, 16.1% on the fourth route) | flow/pdn.tcl, floorplan check |
-| static IR drop | 3% per rail | 1.54% worst (10.8 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/seventh_route |
-| power | none | 74.6 mW on the workload at TT (SRAMs from typical-only views, an estimate) | runs/signoff.csv |
-| routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/seventh_route |
-| size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 153,940 in the final netlist | runs/seventh_route |
+| static IR drop | 3% per rail | 1.43% worst (10.0 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/eighth_route |
+| power | none | 74.0 mW on the workload at TT (SRAMs from typical-only views, an estimate) | runs/signoff.csv |
+| routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/eighth_route |
+| size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 146,687 in the final netlist | runs/eighth_route |
 
 ## Release 1.0
 
@@ -110,19 +113,24 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Open items
 
-- Margins are thin: setup closes with 3.2 ps at SS after the ECO stage, and hold with 5.8 ps at FF on
-  an SRAM address pin, whose view is typical-only.
-- Hold buffers: 14,711. At the tree stage 8,554 sit on scan links within one leaf or one clock gate.
-  The flow's 20 ps hold margin places them, and on the fifth route the routed hold of same-leaf scan
-  links lay at most 9.6 ps below its estimate, against 17.8 to 28.5 ps for other paths near the
-  margin (`make hold-estimate`). A 10 ps margin for those links alone would need their repair in a
-  step of its own at the tree stage and at global route, which the flow does not have. The combiner
-  SRAMs' clocks come 40 to 60 ps after the flops, which costs about 1,700 buffers
-  (`runs/fifth_route.rst`, `runs/sixth_route.rst`).
-- The tree builder balances the 172 gated branches of `clk` to within -48 and +22 ps of the free
-  registers at the tree stage. Beyond moving leaf buffers to their sinks, no branch balancing of the
+- Margins are thin: setup closes with 3.2 ps at SS after the ECO stage, and hold with 2.2 ps at FF on
+  an input of combiner bank 2, whose view is typical-only. That input missed by 3.1 ps after routing,
+  although the tree stage and global route had repaired it to 20 ps on estimated wires; the ECO stage's
+  swap of that SRAM's clock path to a faster flavour recovered it. The loss was not split between the
+  SRAM's clock path and the data path (`runs/eighth_route.rst`).
+- Hold buffers: 7,448 (7,164 at the tree stage, 284 at global route), against 14,711 on the seventh
+  route. The two largest classes left are scan links between two leaves of one clock gate (3,069),
+  whose routed hold lost up to 18.6 ps against its estimate so that they keep the 20 ps margin, and
+  functional paths between two gated branches (2,661, skew 31 ps at the median). Re-stitching the
+  chains leaf by leaf within each gate after the tree stage would turn most of the first class into
+  links within one leaf; that is not in the flow.
+- The tree builder balances the 172 gated branches of `clk` to within -50 and +22 ps of the free
+  registers. A trial that delayed every early branch to the gated mean took 312 hold buffers away but
+  made setup 20 ps worse at the tree stage (`runs/eighth_route.rst`), so no branch balancing of the
   project's own is in the flow.
-- Size: 130,189 cells at synthesis and 153,940 in the final netlist, 3.0 times the planned 51,000. SBG
+- The SRAM clock's lead has no upper bound (design review C1): the even estimator SRAM leads the free
+  registers by 151 ps at SS on the final database, and its read paths rely on the hold repair at SS.
+- Size: 130,189 cells at synthesis and 146,687 in the final netlist, 2.9 times the planned 51,000. SBG
   is at 8, the end of its range nearest the planned size. Nothing is padded or cut. The sign-off limits
   file plans 102,000 cells; its size check (synthesized cells at most 1.5 times the plan) passes.
 - The `RF_PHASOR` register window holds 32 entries, so SBG above 16 would need it moved (integration

@@ -286,3 +286,17 @@ The delay took 312 hold buffers and most of the failing endpoints away, but the 
 gates, four of which were delayed. The routed-database ECO closed 18 ps on the seventh route, so this
 change was not taken into the flow. A balance that keeps setup would have to weigh each pair of
 branches by its paths' slack in both directions, which this trial did not do.
+
+Release run and views
+---------------------
+
+``signoff run signoff/sapodilla_eq.toml --release`` from commit beecca8, on this database with that
+commit's ``runs/signoff.csv``, 25 min::
+
+    PASS  gatesim      24 of 24 items passed, 631 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sapodilla_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` (16 min) then timed the views alone: func +3.2 ps at SS and +2.2 ps at FF, shift
++5,401.5 ps and +9.6 ps, equal to sign-off. The abstract check passed with 82,241 supply shapes on M8
+and M9, none outside a pin or obstruction.

@@ -50,23 +50,29 @@ Measured on the eighth route (clean rebuild of commits de4b87d and 67fdb24, RTL 
 | routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/eighth_route |
 | size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 146,687 in the final netlist | runs/eighth_route |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 94649d3 on the seventh route's database. `signoff run
+Release 1.1 is commit beecca8 on the eighth route's database. `signoff run
 signoff/sapodilla_eq.toml --release`, run from that commit with its `runs/signoff.csv` in place, ended
 SIGNOFF PASS: 29 checks pass, the record check among them (18 of 18 figures within 2% of
 `runs/signoff.csv`); frozen, antenna, rebuilt, levels and faults are not applicable. Both latency
 bounds hold in that run's gate-level simulation of the final netlist (gatesim 24 of 24: RE to LLR 18
 cycles, 20 under backpressure, limit 20; DMRS to phasor 41, 42 under backpressure, limit 44).
 
-Signed off: the flat block at 1017 ps in both modes (func, shift) at SS, TT and FF, with the figures
-of the table above. Not signed off: figures that rest on the SRAMs'
-typical-only views (their paths, power and drop are estimates), and the open items below, none of
-which the sign-off limits judge as a miss. The hand-off views (`make views`, `runs/seventh_route.rst`)
-give setup +3.2 ps at SS and hold +5.8 ps at FF in the functional mode, timed from the views alone.
+Release 1.0 is commit 94649d3 on the seventh route's database, released the same way (SIGNOFF PASS,
+29 checks, record 18 of 18). Release 1.1 has the same RTL and the same die, and halves the hold
+buffers.
 
-To rebuild release 1.0 from a clean checkout of its commit: `make signoff RECORD=--record` (about 4 h
-at 8 threads, 32 GB for detailed routing), then `make views` and
+Signed off: the flat block at 1017 ps in both modes (func, shift) at SS, TT and FF, with the figures
+of the table above. Not signed off: figures that rest on the SRAMs' typical-only views (their paths,
+power and drop are estimates), and the open items below, none of which the sign-off limits judge as a
+miss. The hand-off views of release 1.1 (`make views` on the eighth route) give setup +3.2 ps at SS
+and hold +2.2 ps at FF in the functional mode, and +5,401.5 ps and +9.6 ps in the shift mode, timed
+from the views alone; the abstract check passes, with all 82,241 M8 and M9 supply shapes in a pin or
+an obstruction.
+
+To rebuild a release from a clean checkout of its commit: `make signoff RECORD=--record` (about 4 h
+at 8 threads, 31 GB for detailed routing), then `make views` and
 `signoff run signoff/sapodilla_eq.toml --release --out build/signoff-release`.
 
 ## Using the repository

@@ -297,6 +297,6 @@ commit's ``runs/signoff.csv``, 25 min::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS sapodilla_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make views`` (16 min) then timed the views alone: func +3.2 ps at SS and +2.2 ps at FF, shift
+``make views`` (12 min, beside the release run) timed the views alone: func +3.2 ps at SS and +2.2 ps at FF, shift
 +5,401.5 ps and +9.6 ps, equal to sign-off. The abstract check passed with 82,241 supply shapes on M8
 and M9, none outside a pin or obstruction.

@@ -91,7 +91,8 @@ at 8 threads, 31 GB for detailed routing), then `make views` and
 | `make scan-shift`, `scan-shift-bad` | the scan shift check on `SCAN_NETLIST` (default the final netlist) |
 
 `.ci/run` calls `make -j3 ci`, which took 18 minutes from a fresh clone with an empty HOME on an
-otherwise idle machine (commit ccddd35, rc 0); the flow part through placement is the longest, and its
+otherwise idle machine (commit ccddd35, rc 0), and 29.5 minutes from a fresh clone of commit 67fdb24
+at low priority beside a sign-off run (rc 0). The flow part through placement is the longest, and its
 checks on the placed design run side by side. Threads are pinned by `NUM_CORES` (default
 8). Detailed routing needs about 32 GB with the rails' V1 arrays out (`runs/route_memory.rst`).
 

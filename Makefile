@@ -17,7 +17,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C 
 
 config_section = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk
 
-.PHONY: all synth floorplan place cts grt route eco finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image \
+.PHONY: all synth floorplan place cts grt route eco finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image power-report power-report-bad \
 	early clean-flow FORCE
 all: place
 
@@ -205,6 +205,28 @@ signoff: $(STAMPS)/finish.done
 
 # CLOCK AND HOLD REPORTS
 include mk/reports.mk
+
+# POWER BY GROUP
+# Sign-off's power step leaves a table of every instance. A damaged line and a table that misses the SRAMs must
+# each make the report fail.
+POWER_DIR ?= $(CURDIR)/build/signoff/sapodilla_eq
+power_report = python3 scripts/power_report.py
+
+power-report:
+	mkdir -p $(BUILD)/power
+	set -o pipefail; $(power_report) $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/report.json \
+		signoff/sapodilla_eq.limits.toml | tee $(BUILD)/power/power_report.txt
+
+power-report-bad:
+	mkdir -p $(BUILD)/power
+	sed '2s/\t[^\t]*$$//' $(POWER_DIR)/power/instances.tsv > $(BUILD)/power/instances_damaged.tsv
+	if $(power_report) $(BUILD)/power/instances_damaged.tsv $(POWER_DIR)/report.json signoff/sapodilla_eq.limits.toml \
+		> $(BUILD)/power/bad_line.txt 2>&1; then echo "power report passed a damaged line"; exit 1; fi
+	grep "unparsed line 2" $(BUILD)/power/bad_line.txt
+	grep -v fakeram $(POWER_DIR)/power/instances.tsv > $(BUILD)/power/instances_no_sram.tsv
+	if $(power_report) $(BUILD)/power/instances_no_sram.tsv $(POWER_DIR)/report.json signoff/sapodilla_eq.limits.toml \
+		> $(BUILD)/power/bad_sum.txt 2>&1; then echo "power report passed a table without SRAMs"; exit 1; fi
+	grep "do not add up" $(BUILD)/power/bad_sum.txt
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -278,6 +278,9 @@ foreach entry $::sram_clock_pins {
     incr index
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # TIMING REPAIR
 # Port budgets count from the built tree, so the constraints are read again with the tree in place.
 set ::clock_tree_built 1

@@ -19,8 +19,12 @@ puts [format "post_grt: after setup repair %d slew and %d capacitance violations
 
 set insts_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-# The scan links within one clock leaf, left out of the stage's hold repair by pre_grt.tcl, get theirs here.
+# The scan links within one clock leaf, left out of the stage's hold repair by pre_grt.tcl, get theirs here,
+# with the delay cells of the tree stage.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 hold_class_repair
+set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt

@@ -76,6 +76,9 @@ export SRAM_CLOCK_STAGE_DELAY = 40
 # Scan links within one clock leaf: routed hold lay at most 9.6 ps below its estimate (flow/hold_class.tcl).
 # Read by the tree stage and global route, so global route's hash takes this section too.
 export HOLD_SLACK_MARGIN_SAME_LEAF = 10
+# SRAM inputs: on the eighth route their writers' gated clocks arrived up to 28 ps earlier on routed wires than
+# estimated, and the worst loss from global route to routed hold was 27.1 ps (runs/power_recovery.rst).
+export HOLD_SLACK_MARGIN_SRAM = 30
 
 # DETAILED ROUTING
 # The router writes its database only when it ends. Seven passes took the last route to about twenty

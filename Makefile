@@ -34,7 +34,7 @@ hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/laye
 	$(call config_section,ROUTING); $(call config_section,CLOCK TREE)
 hash_route = cat $(RESULTS)/5_1_grt.odb flow/rail_vias_out.tcl flow/rail_vias_in.tcl; $(call config_section,ROUTING); \
 	$(call config_section,DETAILED ROUTING)
-hash_eco = cat $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl flow/layer_rc.tcl
+hash_eco = cat $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl flow/recover.tcl flow/layer_rc.tcl
 hash_finish = cat $(RESULTS)/5_route.odb
 
 previous_synth :=

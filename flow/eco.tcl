@@ -573,6 +573,9 @@ if {[llength $endpoints] > 0} {
 close $report
 puts "eco: [dict size $original] cells swapped, stop: $stop_reason"
 
+# POWER RECOVERY
+source $::env(FLOW_DIR)/recover.tcl
+
 # DATABASE
 set entries_after [wire_entries $block]
 if {$entries_after != $entries_before} {

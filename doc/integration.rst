@@ -366,8 +366,9 @@ functional operation.
      - 10 ns
      - 10 ns
 
-The chains are stitched by location after global placement and the final netlist keeps them, so
-their lengths follow the build. On the current build they are:
+The chains are stitched by location after global placement and ordered again by clock leaf once the
+clock tree is built. The chain order is a build result, written beside the final netlist, and the
+lengths follow the build. On the current build they are:
 
 .. list-table::
    :header-rows: 1

@@ -592,8 +592,12 @@ analysis. A scan shift simulation on the final netlist runs through each chain.
 
 As built at SBG 8 there are 14,794 scan flops. Chain 0 holds the 58 ``reg_clk`` flops and chains 1 to
 15 hold 982 or 983 ``clk`` flops each, so a shift through the longest chain takes 9.83 us. Each scan
-port has a buffer of its own. Chains are stitched in clock-group order, so that most links join flops
-of one leaf or one clock gate.
+port has a buffer of its own. Chains are stitched in clock-group order at placement, when a clock
+gate's registers still share one net. Once the tree is built, the tree stage orders the flops of each
+gate group by leaf, and the leaves by their clock arrival at SS, latest first, keeping every chain's
+length and every group's place in the chains. A link between two leaves of one gate then launches no
+earlier than it captures, and most links join flops of one leaf. The stage writes the final chain
+order, which the scan shift simulation reads.
 
 A scan link from the ``QN`` of one ``SDFH`` to the ``SI`` of the next has only 15 to 20 ps of hold
 slack at FF, so the flow's hold margin of 20 ps would buffer nearly every link. That margin covers the
@@ -605,11 +609,21 @@ repair, and every other endpoint keeps 20 ps. Where a later stage changes such a
 reached 15.2 ps. Two guards cover that: global route repairs the class again on its own parasitics,
 and the ECO stage undoes any threshold-voltage swap that takes fast-corner hold below 2 ps.
 
+SRAM inputs want 50 ps of hold, and their writers sit behind clock gates whose nets the tree stage
+estimates at 1.5 to 2 times their extracted capacitance. On the eighth route the writers' clocks
+therefore arrived 23 to 28 ps earlier routed than estimated, and the worst SRAM input lost 27.1 ps
+from global route. SRAM inputs are repaired at 30 ps, by a hold uncertainty on the SRAM clock pins that
+exceeds the clock's own by 10 ps while the stages repair.
+
+Hold is repaired with the platform's ``HB`` delay cells (barred elsewhere with every ``*xp*`` cell),
+which give a link the delay of one to three ``BUFx2`` in one cell.
+
 Clock tree
 ~~~~~~~~~~
 
 The tree builder makes the ``clk`` and ``reg_clk`` trees from ``BUFx12``, ``BUFx8`` and ``BUFx4``
-with leaf clusters of at most 25 um. Clock wires are estimated on M5. As built, ``clk`` reaches 14,811
+with leaf clusters of at most 25 um, without its dummy loads (buffers without an output that even out
+light leaves, 886 cells and 0.87 mW at TT on the eighth route). Clock wires are estimated on M5. As built, ``clk`` reaches 14,811
 registers through 172 of the 174 clock gates. At the tree stage (SS, estimated wires) the 963 free
 registers see insertion delays of 408 to 570 ps, and the means of the gated branches lie between
 48 ps below and 22 ps above the free registers' mean. Registers that the builder leaves on a net that
@@ -769,6 +783,9 @@ Timing plan
 - The SRAMs have a typical view only, so their timing carries a 10% derate.
 - Synthesis maps LVT and RVT first. SLVT is allowed on at most 25% of the cells, for the product
   trees, the reciprocal and the CORDIC stages.
+- On the routed database the ECO stage first moves cells on failing setup paths to a faster flavour,
+  then moves data-path cells with at least 50 ps of setup slack to a slower one, for power, as long as
+  setup at SS and hold at both corners keep their values.
 - The known long paths are the 12x12 and phasor products, the reciprocal, the register-file read into
   the lanes, the combiner add after the SRAM read (218 ps clock to output, the bank multiplexer, a
   22-bit add and saturation, 50 ps setup), and the LLR FIFO pop driven by ``llr_ready``.

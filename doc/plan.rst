@@ -622,8 +622,7 @@ Clock tree
 ~~~~~~~~~~
 
 The tree builder makes the ``clk`` and ``reg_clk`` trees from ``BUFx12``, ``BUFx8`` and ``BUFx4``
-with leaf clusters of at most 25 um, without its dummy loads (buffers without an output that even out
-light leaves, 886 cells and 0.87 mW at TT on the eighth route). Clock wires are estimated on M5. As built, ``clk`` reaches 14,811
+with leaf clusters of at most 25 um. Clock wires are estimated on M5. As built, ``clk`` reaches 14,811
 registers through 172 of the 174 clock gates. At the tree stage (SS, estimated wires) the 963 free
 registers see insertion delays of 408 to 570 ps, and the means of the gated branches lie between
 48 ps below and 22 ps above the free registers' mean. Registers that the builder leaves on a net that

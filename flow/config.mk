@@ -62,12 +62,6 @@ export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Leaf clusters of at most 25 um, half the builder's own choice, so that no leaf net trails across the LLR FIFO
 export CTS_CLUSTER_DIAMETER = 25
-# The builder hangs dummy loads (buffers without an output) on light leaves to even their delays. On the eighth
-# route's placement they were 886 cells drawing 0.87 mW at TT, and a tree built without them had the better
-# setup after the stage's repair (-76.1 against -90.9 ps, both with BUFx4 leaves). CTS_ARGS replaces the
-# flow's own argument list, so that list is repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-	-buf_list "$(CTS_BUF_LIST)" -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -6,7 +6,8 @@ written. The first review worked cases through ordinary operation (R), limits, e
 (L), and the budgets (B). The second review worked the fixed plan again (S). Each fix is part of the
 design specification and the interface specification. The change of the supply grid to straps on M9
 alone was reviewed the same way, by one reviewer with the requirements and the grid (G), and so were
-the SRAMs' early clocks and the hold margin by class (C).
+the SRAMs' early clocks and the hold margin by class (C), and the power and hold recovery of release 1.2
+(D).
 
 The checks named in the last column are these:
 
@@ -272,6 +273,46 @@ and on the RTL, where it passes.
      - The plan names the two later guards: global route repairs the class again at 10 ps on its own
        parasitics, and the ECO stage undoes any swap that takes fast hold below 2 ps.
      - sign-off hold at FF on the eighth route, whose scan inputs carry the class
+   * - D1
+     - high
+     - The routed clocks behind clock gates come earlier than estimated (23 to 28 ps on the SRAM
+       writers' branches of the eighth route), but only SRAM inputs get the larger margin. A link from
+       a gated group into the free group, which the leaf order makes launch from the gate's earliest
+       leaf, repaired to 20 ps would end at -3 to -8 ps.
+     - None in the flow. On the eighth route every endpoint but the SRAM inputs kept the 20 ps margin
+       and sign-off's worst fast hold was +2.2 ps, on an SRAM input. The ninth route's sign-off hold
+       at FF decides for the new chain order.
+     - sign-off hold at FF on the ninth route
+   * - D2
+     - medium
+     - The SRAM clock's lead is still taken against the nearest free leaf, not the writers (as C2). With
+       routed writers 23 to 28 ps earlier, a writer on an early branch would lead the SRAM by 52 to 57 ps.
+     - The SRAM inputs' 30 ps margin covers the measured loss (27.1 ps worst from global route); the
+       tap is not chosen from the writers.
+     - ``make hold-report`` (SRAM input class), sign-off hold at FF
+   * - D3
+     - medium
+     - A move to a slower flavour slows the cell's output edge, so a driver 25 to 30% below its slew
+       limit with 30 ps of setup slack would pass the recovery's setup and hold guards and fail
+       sign-off's slew check.
+     - The recovery moves a cell back when its output slew exceeds three quarters of the limit, undoes
+       a round that adds a slew or capacitance violation, and stops the stage if any is left.
+     - the ECO stage's log, sign-off ``electrical`` on the ninth route
+   * - D4
+     - medium
+     - Clock slew is reported at TT on register pins, while the requirements ask for a measurement at
+       every corner and mode on every clock-tree pin.
+     - The requirements ask for that only where the SDC limits clock-path slew, and the constraints set
+       no such limit. Sign-off's ``clocks`` check bounds the register clock slew at 60 ps.
+     - sign-off ``clocks`` on the ninth route
+   * - D5
+     - low
+     - The plan gave 14,811 registers on ``clk`` and 14,736 flops on chains 1 to 15, which leaves 69
+       flops apparently off the chains.
+     - Not a fault of the design. The final netlist has 14,794 scan flops, all on the chains (the tree
+       stage's re-stitch stops if one is missing or repeated), and 10 ``DFFHQN`` synchronizer stages.
+       The plan's sentence now counts flops.
+     - ``make scan-shift`` on the final netlist, the re-stitch's own checks
 
 The register file's write-through on all four read ports and the rule that W1 wins over W0, which the
 tracker and the register port rely on, are proved by k-induction with SymbiYosys (smtbmc and z3) in

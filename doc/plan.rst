@@ -622,8 +622,9 @@ Clock tree
 ~~~~~~~~~~
 
 The tree builder makes the ``clk`` and ``reg_clk`` trees from ``BUFx12``, ``BUFx8`` and ``BUFx4``
-with leaf clusters of at most 25 um. Clock wires are estimated on M5. As built, ``clk`` reaches 14,811
-registers through 172 of the 174 clock gates. At the tree stage (SS, estimated wires) the 963 free
+with leaf clusters of at most 25 um. Clock wires are estimated on M5. As built, ``clk`` reaches
+its registers (14,736 scan flops and the synchronizer stages) through 172 of the 174 clock gates. At
+the tree stage (SS, estimated wires) the 963 free
 registers see insertion delays of 408 to 570 ps, and the means of the gated branches lie between
 48 ps below and 22 ps above the free registers' mean. Registers that the builder leaves on a net that
 also drives its buffers are moved to the nearest leaf below. The builder also leaves some leaf buffers
@@ -783,7 +784,7 @@ Timing plan
 - Synthesis maps LVT and RVT first. SLVT is allowed on at most 25% of the cells, for the product
   trees, the reciprocal and the CORDIC stages.
 - On the routed database the ECO stage first moves cells on failing setup paths to a faster flavour,
-  then moves data-path cells with at least 50 ps of setup slack to a slower one, for power, as long as
+  then moves data-path cells with at least 30 ps of setup slack to a slower one, for power, as long as
   setup at SS and hold at both corners keep their values.
 - The known long paths are the 12x12 and phasor products, the reciprocal, the register-file read into
   the lanes, the combiner add after the SRAM read (218 ps clock to output, the bank multiplexer, a

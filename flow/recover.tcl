@@ -1,9 +1,9 @@
 # GUARDS
 # This file runs in the ECO session after flow/eco.tcl's repairs, with its procs, clock cells and timing. Every
-# moved cell keeps 50 ps of setup slack through it at the slow corner. A trial on the eighth route's routed
-# database with 30 ps moved 18,734 cells for 0.49 mW at TT and kept setup and hold; 50 ps gives up about 4% of
-# those moves against the gap between this session's timing and sign-off's.
-set recover_cell_guard 50
+# moved cell keeps 30 ps of setup slack through it at the slow corner, and each round keeps the design's worst
+# setup and hold. On the eighth route's routed database this moved 18,734 cells for 0.49 mW at TT; a 50 ps guard
+# moved 15,067 for 0.35 mW.
+set recover_cell_guard 30
 set recover_batch 4000
 set recover_rounds 16
 # A loss below 0.01 ps counts as none, so that floating-point noise undoes no round.
@@ -55,6 +55,18 @@ proc cell_slack {inst} {
     return $worst
 }
 
+# A slower flavour drives a slower edge, so a moved cell's output slew stays below three quarters of its limit.
+proc cell_slew {inst} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew ne "INF"} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
 # Both corners' hold, so that a register's clock pin or a changed load cannot pass unseen.
 proc recover_state {} {
     set slow [sta::find_scene slow]
@@ -90,6 +102,13 @@ foreach inst [sta::network_leaf_instances] {
 set flavours_before [flavour_counts $block]
 lassign [recover_state] setup_start slow_hold_start fast_hold_start
 set setup_floor [expr {max($setup_start, $setup_margin)}]
+set recover_slew_ceiling [expr {0.75 * [sta::max_slew_check_limit]}]
+puts [format "recover: output slew of a moved cell at most %.1f ps" $recover_slew_ceiling]
+if {$recover_slew_ceiling <= 0 || $recover_slew_ceiling > 1000} {
+    error "recover: slew ceiling of $recover_slew_ceiling ps from a limit in unexpected units"
+}
+set slew_violations_start [sta::max_slew_violation_count]
+set capacitance_violations_start [sta::max_capacitance_violation_count]
 puts [format "recover: %d data-path cells of flavour L or SL, R %d L %d SL %d, setup %.1f ps, hold slow %.1f fast %.1f ps" \
     [dict size $eligible] {*}[dict values $flavours_before] $setup_start $slow_hold_start $fast_hold_start]
 
@@ -130,7 +149,8 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
     while {1} {
         set revert {}
         dict for {name master} $swapped {
-            if {[cell_slack [dict get $eligible $name]] < $recover_cell_guard} {
+            set inst [dict get $eligible $name]
+            if {[cell_slack $inst] < $recover_cell_guard || [cell_slew $inst] > $recover_slew_ceiling} {
                 lappend revert $name
             }
         }
@@ -148,8 +168,20 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
     set renewed 0
     while {1} {
         lassign [recover_state] setup slow_hold fast_hold
+        set electrical_ok [expr {[sta::max_slew_violation_count] <= $slew_violations_start
+            && [sta::max_capacitance_violation_count] <= $capacitance_violations_start}]
         if {$setup >= $setup_floor - $recover_noise && $slow_hold >= $slow_hold_start - $recover_noise
-                && $fast_hold >= $fast_hold_start - $recover_noise} break
+                && $fast_hold >= $fast_hold_start - $recover_noise} {
+            if {$electrical_ok} break
+            puts "recover: round $round adds slew or capacitance violations, all its cells back"
+            foreach name [dict keys $swapped] {
+                swap_cell $name [dict get $swapped $name]
+                dict set refused $name 1
+                incr round_guard
+            }
+            set swapped [dict create]
+            break
+        }
         # Each search frees the paths of the one before, so each is read before the next.
         set revert [dict create]
         foreach {delay scene slack} [list max slow $setup_floor min slow $slow_hold_start min fast $fast_hold_start] {
@@ -258,3 +290,10 @@ if {$setup < $setup_floor - $recover_noise || $slow_hold < $slow_hold_start - $r
     error [format "recover: timing after recovery below its floors, setup %.1f ps, hold slow %.1f fast %.1f ps" \
         $setup $slow_hold $fast_hold]
 }
+if {[sta::max_slew_violation_count] > $slew_violations_start
+        || [sta::max_capacitance_violation_count] > $capacitance_violations_start} {
+    error "recover: slew or capacitance violations after recovery, [sta::max_slew_violation_count] and\
+ [sta::max_capacitance_violation_count] against $slew_violations_start and $capacitance_violations_start before"
+}
+puts [format "recover: worst output slew of a moved cell below %.1f ps, %d slew and %d capacitance violations" \
+    $recover_slew_ceiling [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

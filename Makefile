@@ -196,12 +196,17 @@ ci: ci-signoff checks ci-flow
 include mk/views.mk
 
 # SIGN-OFF
-# The command's verdict is kept while the project's own checks still run after it. RECORD=--record renews
+# The project's own checks run beside the command, with their log in the build folder, and the power report
+# reads the command's power table after it. Any failure fails the target. RECORD=--record renews
 # runs/signoff.csv.
 signoff: $(STAMPS)/finish.done
-	status=0; signoff run signoff/sapodilla_eq.toml --out build/signoff/sapodilla_eq $(RECORD) || status=$$?; \
+	status=0; \
 	$(MAKE) checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad vt-mix VT_NETLIST=$(RESULTS)/6_final.v \
-		|| status=1; \
+		> $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/sapodilla_eq.toml --out build/signoff/sapodilla_eq $(RECORD) || status=$$?; \
+	if ! wait $$own; then status=1; echo "own checks failed: $(BUILD)/own_checks.log"; fi; \
+	tail -n 30 $(BUILD)/own_checks.log; \
+	$(MAKE) power-report power-report-bad || status=1; \
 	exit $$status
 
 # CLOCK AND HOLD REPORTS

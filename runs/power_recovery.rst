@@ -1,0 +1,256 @@
+Power and area recovery
+=======================
+
+Release 1.1 (the eighth route) met every limit. This job keeps its RTL (b5a7723), die, pins, grid and
+limits, and takes power and cells out of the layout at their cause. Power is at TT on the workload's
+activity, as sign-off's power step measures it.
+
+Baseline
+--------
+
+``make power-report`` reads sign-off's per-instance power table of the eighth route and groups it.
+Sign-off adds the specification's figure for each SRAM (2.5 mW a combiner bank, 1.0 mW an estimator
+memory, 14.5 mW in all) to what the SRAMs' Liberty already states, so its 74.0 mW counts the SRAMs
+twice. With the SRAMs at the specification's figures the block draws 54.1 mW.
+
+.. code-block:: text
+
+   group                     cells  internal switching  leakage    total  mW
+   SRAMs                         7    18.597     0.356    0.902   19.855
+   clock gates                 174     0.085     0.026    0.000    0.111
+   clock tree buffers         2746     3.767     3.439    0.016    7.222
+   registers                 14804     8.312     1.153    0.047    9.513
+   hold buffers               7448     0.409     0.196    0.001    0.605
+   port buffers                363     0.042     0.086    0.000    0.128
+   taps, fill and decap     181597     0.000     0.000    0.000    0.000
+   repair buffers            14014     2.153     4.370    0.054    6.577
+   other logic              107138     8.806     6.447    0.226   15.479
+
+   leakage by flavour: LVT 0.067, RVT 0.009, SLVT 0.269, SRAM 0.902 mW
+   sign-off power:                             73.990 mW
+     SRAMs by their Liberty:                   19.855 mW
+     SRAMs by the specification's figures:     14.500 mW (added by sign-off)
+     everything but the SRAMs:                 39.635 mW
+   block with the SRAMs at the specification's figures:   54.135 mW
+
+The clock tree's switching power includes the register and SRAM clock pins, which load its nets. A
+register's own clock-pin energy is part of its internal power and is not split out by the table. The
+logic outside the SRAMs draws 39.6 mW, so the target is 35.6 mW. Leakage is 0.35 mW of it, so a
+threshold-voltage recovery can save little; the clock network (7.3 mW), the registers (9.5 mW) and
+the repair buffers' own internal power (2.2 mW) are the large items besides the datapath.
+
+Registers clocked without work
+------------------------------
+
+From sign-off's activity on the workload, most datapath registers are clocked 89.7% of cycles and
+their outputs toggle in 13 to 22% of them. The exception is the tracker: 676 of its registers sit on
+the free clock, and their outputs toggle in 0.8% of cycles on average (0.82 mW, with
+``tracker.context_gain`` alone at 0.11 mW). Gating them would take an RTL change to the tracker's
+pipeline, with enables that the RTL does not have today; it is not part of this job.
+
+Tree-stage trials
+-----------------
+
+Each trial ran the tree stage alone on the eighth route's placement (4 threads). Power is estimated
+at the tree stage with the eighth route's workload activity (names that still exist keep theirs),
+TT libraries and placement parasitics; on the eighth route this estimate read 39.60 mW for the logic
+outside the SRAMs, against sign-off's 39.64 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold cells
+     - Setup WNS (ps) / TNS (ns) / endpoints
+     - Logic power without SRAMs (mW)
+     - Notes
+   * - eighth route (the flow of release 1.1)
+     - 7,164 ``BUFx2``
+     - -29.4 / -3.97 / 313
+     - 39.60
+     - clock tree 7.51 mW, of which the builder's 886 dummy loads
+   * - leaf buffers ``BUFx4``, no dummy loads
+     - 7,812
+     - -75.6 / -24.9 / 1,072
+     - 38.32
+     - clock tree 6.12 mW
+   * - leaf buffers ``BUFx8``
+     - 7,290
+     - -45.8 / -7.64 / 443
+     - 39.53
+     - clock tree 7.19 mW
+   * - leaf buffers ``BUFx4``
+     - 7,830
+     - -90.9 / -19.9 / 691
+     - 39.17
+     - clock tree 7.00 mW
+   * - no dummy loads (leaf buffers ``BUFx12``)
+     - 7,550
+     - -57.5 / -15.0 / 816
+     - 38.68
+     - clock tree 6.62 mW
+   * - hold repair with the ``HB`` delay cells
+     - 5,257 ``HB4xp67``
+     - -29.4 / -4.16 / 313 before hold repair, -30.3 after
+     - 39.34
+     - hold cells 0.63 -> 0.34 mW
+   * - chains re-stitched by leaf
+     - 4,264 ``BUFx2``
+     - -39.6 / -1.33 / 142
+     - not measured
+     - scan links between leaves of one gate 4,334 -> 1,090, buffered 2,988 -> 382
+
+The leaf buffers' size moves the tree's power by 0.3 to 0.5 mW, and the dummy loads by 0.87 mW, but
+every tree built with smaller leaves or without dummy loads ended the stage's repair 16 to 61 ps worse
+in setup. The builder balances its leaves by their load; a ``BUFx4`` or ``BUFx8`` leaf's delay follows
+its load far more than a ``BUFx12``'s, and without the dummy loads light leaves run early. We kept the
+builder's tree. The dummy loads were first left out on the strength of the ``BUFx4`` pair above
+(-75.6 against -90.9 ps); the ninth route's first tree stage, with ``BUFx12`` leaves, stood at
+-81.2 ps and -26.6 ns when it was stopped, and they went back in.
+
+Scan chains by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the eighth route 4,334 scan links ran between two leaves of one clock gate and took 3,069 hold
+buffers, because placement stitched the chains before the gates' nets were split into leaves. The tree
+stage now orders each gate group's flops by leaf, and the leaves by clock arrival at SS, latest first
+(``flow/scan_restitch.tcl``). Chain lengths and each group's place in the chains stay, and the stage
+writes the new order for the scan shift simulation. On the trial::
+
+    scan_restitch: 14794 flops in 16 chains, 111 buffers in their links
+    scan_restitch: 109 link buffers removed (BUFx6f_ASAP7_75t_L 91 BUFx12f_ASAP7_75t_R 14 BUFx16f_ASAP7_75t_R 4)
+    scan links before: 9905 within one leaf, 4693 between leaves of one gate (2354 launching earlier than they capture), 180 between gates
+    scan links after: 13470 within one leaf, 1135 between leaves of one gate (0 launching earlier than they capture), 173 between gates
+
+Links between gates got worse for hold (65 to 162 buffers), because each gate group now ends on its
+earliest leaf and the next begins on its latest. The removed link buffers were mostly placement's
+long-wire repair, so the script runs the design repair again (106 buffers in 34 nets on the trial).
+Setup before the stage's repair fell from -90.0 to -166.4 ps and took 1,094 setup buffers against 466,
+which we have not traced. The scan shift simulation on the trial's tree-stage netlist passed on all
+16 chains, and both damaged chain files failed.
+
+Hold delay cells
+~~~~~~~~~~~~~~~~
+
+The platform bars every ``*xp*`` cell, and with them the ``HB`` delay cells. Freed for the hold repair
+alone (the setup repair runs first, with the bar in place), the repair picks ``HB4xp67``. Most hold
+fixes need one cell either way, so the count fell by a quarter, not by half, and the cells' power by
+half. One endpoint whose setup slack could not take an ``HB4xp67`` stayed at 4.2 ps after the main
+repair and was mended in the class repair.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+On the eighth route combiner bank 2 closed fast hold at +2.2 ps only because the ECO stage moved its
+clock path one flavour faster. Split path by path (fast corner, worst input of each SRAM, routed
+before the ECO against the tree stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Slack change (ps)
+     - Clock skew
+     - Writers' branch
+     - SRAM side
+     - Data wires
+   * - bank 0
+     - -23.1
+     - -16.0
+     - -23.0
+     - +5.8
+     - -5.3
+   * - bank 1
+     - -19.0
+     - -16.6
+     - -23.0
+     - +5.2
+     - -1.8
+   * - bank 2
+     - -23.9
+     - -19.0
+     - -22.6
+     - +2.4
+     - -3.4
+   * - bank 3
+     - -20.5
+     - -12.1
+     - -22.6
+     - +9.3
+     - -8.0
+   * - bank 4
+     - -23.6
+     - -13.5
+     - -22.6
+     - +7.9
+     - -9.6
+   * - even estimator
+     - -7.3
+     - -5.7
+     - -10.7
+     - +3.8
+     - +0.3
+   * - odd estimator
+     - -13.6
+     - -2.7
+     - -10.9
+     - +7.0
+     - -10.6
+
+The loss arises in the writers' clock branch, behind ``combiner.out_gate``: its long nets were
+estimated at 1.5 to 2 times their extracted capacitance (``clknet_0_combiner.out_clk`` 10.4 against
+5.3 fF over the same 60.5 um), so the gate's delay fell from 27.0 to 19.8 ps once routed. The SRAM's
+own repeaters moved by 2 to 3 ps. A uniform clock-wire capacitance of 0.137 fF/um (the extracted mean
+above the leaves) took back only 7.4 of bank 2's 19.0 ps, so the estimate was left alone. The worst loss
+from global route to routed among SRAM inputs within 40 ps of their limit was 27.1 ps, and the SRAM
+inputs are now repaired at 30 ps (``HOLD_SLACK_MARGIN_SRAM``), through a hold uncertainty on the SRAM
+clock pins that exceeds the clock's own by 10 ps while the stages repair. A false path on every other
+endpoint would have served as well, but ``unset_path_exceptions`` then also removed the constraints'
+own hold exceptions between the two clocks (a test on the eighth route's tree stage ended at -198 ps).
+On the eighth route's tree stage the class took 91 hold cells for 133 inputs.
+
+Sizes and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's ``repair_timing -recover_power`` on the eighth route's global-route database, with a 30 ps
+setup margin, resized 5,572 cells for -0.14 mW and took setup TNS from -0.79 to -109.9 ns (6,092
+endpoints); at 50% it saved 0.04 mW for -10.0 ns. It is not used.
+
+The ECO stage now moves data-path cells to a slower flavour of the same size on the routed database
+(``flow/recover.tcl``), which needs no new wire: cells with at least 30 ps of setup slack at SS, in
+rounds of 4,000 from the most slack down, each round undone where it takes setup at SS or hold at
+either corner below its value before, and a cell moved back when its output slew passes three quarters
+of its limit. On the eighth route's routed database with a 30 ps guard it moved 18,734 cells (10,238
+L to R, 3,720 SL to L, 4,776 SL to R), saved 0.49 mW at TT (internal 42.17 to 41.82, switching 16.07
+to 16.02, leakage 1.25 to 1.15 mW), and took the SLVT share from 15.80% to 10.01%, with setup +3.2 to
++3.9 ps and hold +2.2 ps unchanged. The timer of that session went wrong twice after some ten thousand
+swaps (setup read near -1.2 ns on paths that held no moved cell, while a new session timed the same
+database as before); reading the parasitics again cleared it each time, so the script does that once
+a round when it happens, and stops the stage if the timing ends below its floors. With a 50 ps guard the
+same database gave 15,067 cells and 0.35 mW (SLVT 11.62%), so the flow keeps 30 ps.
+
+Ninth route
+-----------
+
+The ninth route is a clean rebuild: ``make signoff RECORD=--record`` from a fresh clone with an empty
+build folder, 8 threads, on the frozen RTL. Synthesis, floorplan and placement ran at commit 6d064e9
+and are byte-identical to the eighth route's (``3_place.odb`` and the placement's chain file have the
+same MD5); their inputs are unchanged at the final commit, so those stages hash equal there. The tree
+stage and everything after ran at the final flow. The first tree stage, which still left out the dummy
+loads, was stopped during its setup repair (above).
+
+Tree stage, 37 min (the eighth route's took 14; the setup repair ran 6,700 iterations against 2,900)::
+
+    scan_restitch: 14794 flops in 16 chains, 111 buffers in their links
+    scan_restitch: 109 link buffers removed (BUFx6f_ASAP7_75t_L 91 BUFx12f_ASAP7_75t_R 14 BUFx16f_ASAP7_75t_R 4)
+    hold_class: 13470 scan inputs within one clock leaf left out of the 20 ps hold repair, for one of 10 ps after it
+    hold_class: 7 SRAM clock pins take a hold uncertainty of 18.0 ps (clock 8.000 ps), for a margin of 30 ps on their inputs
+        final |      45 |    5706 |     1094 |     34 |   581 |    +0.5% |  -39.587 |   -30204.6 |    -1332.7 |    142 | lane0.product3\[1\]\[71\]$_DFF_P_/D
+    hold_class: repaired 13470 scan inputs within one clock leaf at 10 ps, 7 hold buffers added
+
+The stage left 2,609 hold cells (2,601 ``HB4xp67`` and 8 ``BUFx2``) against the eighth route's 7,164.
+By class (``make hold-report``, tree stage): functional between gated branches 1,461, scan links
+between leaves of one gate 377, gated to free 241, scan links between gates 103, SRAM inputs 75, from
+input ports about 210. Its power estimate for the logic outside the SRAMs is 39.46 mW (eighth route
+39.60): hold cells 0.63 to 0.20 mW, repair buffers 6.34 to 6.62 mW, since the setup repair after the
+re-stitch took 628 more buffers.

@@ -132,6 +132,25 @@ proc faster_twin {master} {
     dict set twins $name $twin
     return $twin
 }
+proc slower_twin {master} {
+    global slower_twins
+    set name [$master getName]
+    if {[info exists slower_twins($name)]} {
+        return $slower_twins($name)
+    }
+    set twin ""
+    if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> base vt]} {
+        set candidate $base[dict get {SL L L R} $vt]
+        set slower [[ord::get_db] findMaster $candidate]
+        if {$slower ne "NULL" && [get_lib_cells -quiet $candidate] ne ""
+            && [$slower getWidth] == [$master getWidth] && [$slower getHeight] == [$master getHeight]
+            && [pin_names $slower] eq [pin_names $master]} {
+            set twin $slower
+        }
+    }
+    set slower_twins($name) $twin
+    return $twin
+}
 
 # DATA PATH CELLS
 # The walk back from an endpoint stops at the first pin on a clock net, the launching register's clock pin.
@@ -366,6 +385,55 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
     }
     puts [format "eco: clock round %d, %d failing endpoints, %d clock cells tried, %d kept, worst setup %.1f ps" \
+        $round [llength $path_ends] [llength $candidates] $kept \
+        [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+    if {$kept == 0} break
+}
+
+# CAPTURE CLOCK
+# A failing path whose launch branch is spent can still gain from a later capture: a clock buffer or gate on its
+# capture branch, below the point it shares with the launch branch, moves one flavour slower. The same guards
+# as for the launch branch decide, so that paths launched from the later branch keep their setup.
+set capture_swaps 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+        -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} break
+    set candidates {}
+    foreach path_end $path_ends {
+        set launch [clock_path_cells [$path_end path]]
+        foreach name [clock_path_cells [$path_end target_clk_path]] {
+            if {$name in $launch || [dict exists $clock_tried $name] || ![dict exists $clock_cells $name]} continue
+            if {$name ni $candidates} {
+                lappend candidates $name
+            }
+        }
+    }
+    set kept 0
+    foreach name $candidates {
+        dict set clock_tried $name 1
+        set master [[$block findInst $name] getMaster]
+        set twin [slower_twin $master]
+        if {$twin eq ""} continue
+        lassign [timing_state] setup_worst setup_total hold_worst
+        swap_cell $name $twin
+        lassign [timing_state] new_setup_worst new_setup_total new_hold_worst
+        if {$new_setup_total > $setup_total && $new_setup_worst >= $setup_worst
+                && $new_hold_worst >= min($hold_worst, $hold_margin)} {
+            if {[flavour $master] eq "SL"} {
+                incr slvt_cells -1
+            }
+            if {![dict exists $original $name]} {
+                dict set original $name [$master getName]
+            }
+            dict incr steps "capture clock [flavour $master] -> [flavour $twin]"
+            incr capture_swaps
+            incr kept
+        } else {
+            swap_cell $name $master
+        }
+    }
+    puts [format "eco: capture clock round %d, %d failing endpoints, %d clock cells tried, %d kept, worst setup %.1f ps" \
         $round [llength $path_ends] [llength $candidates] $kept \
         [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
     if {$kept == 0} break

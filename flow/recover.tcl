@@ -9,26 +9,6 @@ set recover_rounds 16
 # A loss below 0.01 ps counts as none, so that floating-point noise undoes no round.
 set recover_noise 0.01
 
-proc slower_twin {master} {
-    global slower_twins
-    set name [$master getName]
-    if {[info exists slower_twins($name)]} {
-        return $slower_twins($name)
-    }
-    set twin ""
-    if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> base vt]} {
-        set candidate $base[dict get {SL L L R} $vt]
-        set slower [[ord::get_db] findMaster $candidate]
-        if {$slower ne "NULL" && [get_lib_cells -quiet $candidate] ne ""
-            && [$slower getWidth] == [$master getWidth] && [$slower getHeight] == [$master getHeight]
-            && [pin_names $slower] eq [pin_names $master]} {
-            set twin $slower
-        }
-    }
-    set slower_twins($name) $twin
-    return $twin
-}
-
 proc flavour_counts {block} {
     set counts [dict create R 0 L 0 SL 0]
     foreach inst [$block getInsts] {

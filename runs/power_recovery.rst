@@ -254,3 +254,21 @@ between leaves of one gate 377, gated to free 241, scan links between gates 103,
 input ports about 210. Its power estimate for the logic outside the SRAMs is 39.46 mW (eighth route
 39.60): hold cells 0.63 to 0.20 mW, repair buffers 6.34 to 6.62 mW, since the setup repair after the
 re-stitch took 628 more buffers.
+
+Global routing ended without overflow (M2 43.4%, M3 37.1%, M7 0.2% of capacity), 835.2 mm, in 1 h 2 min.
+Its repair left setup at -60.4 ps (TNS -0.89 ns on 43 endpoints; the eighth route -50.2 ps and -0.79 ns)
+and placed 142 hold buffers (eighth route 283); the class repair needed none::
+
+    post_grt: after setup repair 122 slew and 0 capacitance violations, worst slew slack -101.9 ps
+    hold_class: repaired 13470 scan inputs within one clock leaf at 10 ps, 0 hold buffers added
+    post_grt: after slew repair (margin 5%) 0 slew and 0 capacitance violations, worst slew slack 18.6 ps, 2 cells added
+    worst slack max -60.39
+    worst slack min 10.03
+
+The worst setup path at global route is the tree stage's: ``estimator.est_lane0[29]`` to
+``lane0.product3[1][71]``, 24 SLVT cells, launched through the builder's delay buffer ``delaybuf_25_clk``
+(64.8 ps) on the estimator gate's branch at 527.8 ps and captured at 437.2 ps (estimated wires, SS).
+Only the clock can help that path after routing, so the ECO stage gained a capture-branch step beside
+its launch-branch step: a clock buffer on a failing path's capture branch, below the point it shares
+with the launch branch, moves one flavour slower if the slow corner's TNS falls and neither the worst
+setup nor the worst hold gets worse.

@@ -391,12 +391,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 
 # CAPTURE CLOCK
-# A failing path whose launch branch is spent can still gain from a later capture: a clock buffer or gate on its
-# capture branch, below the point it shares with the launch branch, moves one flavour slower. The same guards
-# as for the launch branch decide, so that paths launched from the later branch keep their setup.
+# A path below the setup margin whose launch branch is spent can still gain from a later capture: a clock buffer
+# or gate on its capture branch, below the point it shares with the launch branch, moves one flavour slower. A
+# swap stays if the worst setup slack or the slow corner's TNS improves and neither the worst setup nor the
+# worst hold gets worse, so that paths launched from the later branch keep their setup.
 set capture_swaps 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    set path_ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+    set path_ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
         -group_path_count 1000 -endpoint_path_count 1]
     if {[llength $path_ends] == 0} break
     set candidates {}
@@ -418,7 +419,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         lassign [timing_state] setup_worst setup_total hold_worst
         swap_cell $name $twin
         lassign [timing_state] new_setup_worst new_setup_total new_hold_worst
-        if {$new_setup_total > $setup_total && $new_setup_worst >= $setup_worst
+        if {($new_setup_total > $setup_total || $new_setup_worst > $setup_worst) && $new_setup_worst >= $setup_worst
                 && $new_hold_worst >= min($hold_worst, $hold_margin)} {
             if {[flavour $master] eq "SL"} {
                 incr slvt_cells -1

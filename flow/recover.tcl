@@ -81,7 +81,8 @@ foreach inst [sta::network_leaf_instances] {
 }
 set flavours_before [flavour_counts $block]
 lassign [recover_state] setup_start slow_hold_start fast_hold_start
-set setup_floor [expr {max($setup_start, $setup_margin)}]
+# Setup never falls below where the ECO's repairs left it, which may be under their own margin.
+set setup_floor $setup_start
 set recover_slew_ceiling [expr {0.75 * [sta::max_slew_check_limit]}]
 puts [format "recover: output slew of a moved cell at most %.1f ps" $recover_slew_ceiling]
 if {$recover_slew_ceiling <= 0 || $recover_slew_ceiling > 1000} {

@@ -9,20 +9,24 @@ LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRA
 
 ![Routed layout of the eighth route, M2 to M7](runs/eighth_route_routing.png)
 
-**Status: signed off (SIGNOFF PASS).** The eighth route (`runs/eighth_route.rst`) is a clean
-rebuild: `make signoff RECORD=--record` from a fresh clone of commit de4b87d with an empty build
-folder, synthesis to the routed database. Its first ECO left hold at the fast corner at -3.1 ps on
-three inputs of combiner bank 2, so the ECO stage gained a step for SRAM clocks (commit 67fdb24), and
-`make signoff RECORD=--record` in the same folder then redid the ECO stage, the finish stage and the
-whole sign-off run, which ended SIGNOFF PASS with 28 checks passing and nothing in
-`signoff/pending`. Every earlier stage hashes equal at that commit. The project's own checks on the
-final netlist pass in the same command. Setup at the slow corner closes with 3.2 ps to spare and hold
-at the fast corner with 2.2 ps (on an SRAM data input, whose view is typical-only, so an estimate).
-Against the seventh route, scan links within one clock leaf are repaired with a hold margin of their
-own (10 ps), and each SRAM's clock leads the registers that write it by about 100 ps, which together
-halve the hold buffers (14,711 to 7,448). The supply straps lie on M9 alone, so signals have M1 to M7
-to themselves. The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x 157.41 um (0.0489
-mm2), fixed at RTL freeze. The block is flat, so its timing is the flat timing of this one netlist.
+**Status: signed off (SIGNOFF PASS) on the eighth route, release 1.1.** The eighth route
+(`runs/eighth_route.rst`) is a clean rebuild: `make signoff RECORD=--record` from a fresh clone of commit
+de4b87d with an empty build folder, synthesis to the routed database, then the ECO stage, the finish
+stage and the whole sign-off run redone at commit 67fdb24 (every earlier stage hashes equal there). It
+ended SIGNOFF PASS with 28 checks passing and nothing in `signoff/pending`, and the project's own checks
+on the final netlist pass in the same command. Setup at the slow corner closes with 3.2 ps to spare and
+hold at the fast corner with 2.2 ps (on an SRAM data input, whose view is typical-only, so an estimate).
+The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x 157.41 um (0.0489 mm2), fixed at RTL
+freeze. The block is flat, so its timing is the flat timing of this one netlist.
+
+**In progress: the ninth route (power and hold recovery, `runs/power_recovery.rst`).** A clean rebuild
+of the recovered flow (`make signoff RECORD=--record` from a fresh clone with an empty build folder) has
+passed the tree stage and global route: hold cells fall from 7,164 + 284 on the eighth route to
+2,609 + 142 (scan chains re-stitched by clock leaf after the tree, hold repaired with the platform's
+delay cells, SRAM inputs with a margin of their own), global route ends without overflow at -60.4 ps
+(eighth route -50.2 ps), and the ECO stage now recovers power by threshold voltage and can delay a
+capture branch. NINTH_STATE Its sign-off run has not been made, so none of its figures
+replace the table below, and the power target of the recovery is open (Open items).
 
 ## Targets and measured results
 
@@ -46,7 +50,7 @@ Measured on the eighth route (clean rebuild of commits de4b87d and 67fdb24, RTL 
 | outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.1%, die 48,875.8 um2 | doc/plan.rst, Outline; sign-off goals |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps on M9 only, with stack pads on M3 to M8 (3.4% of M7's tracks, 16.1% on the fourth route) | flow/pdn.tcl, floorplan check |
 | static IR drop | 3% per rail | 1.43% worst (10.0 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/eighth_route |
-| power | none | 74.0 mW on the workload at TT (SRAMs from typical-only views, an estimate) | runs/signoff.csv |
+| power | none | 74.0 mW on the workload at TT by sign-off, which adds the specification's SRAM figures (14.5 mW) to the SRAMs' own Liberty power (19.9 mW), so it counts the SRAMs twice; 54.1 mW with the SRAMs at the specification's figures, of which 39.6 mW outside the SRAMs (SRAMs from typical-only views, an estimate) | runs/signoff.csv, `make power-report`, runs/power_recovery.rst |
 | routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/eighth_route |
 | size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 146,687 in the final netlist | runs/eighth_route |
 
@@ -58,6 +62,9 @@ SIGNOFF PASS: 29 checks pass, the record check among them (18 of 18 figures with
 `runs/signoff.csv`); frozen, antenna, rebuilt, levels and faults are not applicable. Both latency
 bounds hold in that run's gate-level simulation of the final netlist (gatesim 24 of 24: RE to LLR 18
 cycles, 20 under backpressure, limit 20; DMRS to phasor 41, 42 under backpressure, limit 44).
+
+Release 1.2, the power and hold recovery on the same RTL, die and limits, is not made yet: its clean
+rebuild (the ninth route) had not reached sign-off when this state was recorded.
 
 Release 1.0 is commit 94649d3 on the seventh route's database, released the same way (SIGNOFF PASS,
 29 checks, record 18 of 18). Release 1.1 has the same RTL and the same die, and halves the hold
@@ -81,8 +88,9 @@ at 8 threads, 31 GB for detailed routing), then `make views` and
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the project's own checks (model, four-state X check, register-file proof, unit tests), and the flow through placement with its checks and `signoff run --early`, the three side by side |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under `build/flow`, each redone only when the content of its inputs changed |
-| `make eco` | the timing ECO on the routed database, between `route` and `finish`: threshold-voltage swaps only, checked for hold at the fast corner, so no cell moves and no wire changes |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` with every check, then the project's own checks (those of `make checks`, the floorplan, supply and pin check and its three bad cases, the scan shift through every chain and its bad cases, the SLVT share of the final netlist); `RECORD=--record` renews `runs/signoff.csv` |
+| `make eco` | the timing ECO on the routed database, between `route` and `finish`: threshold-voltage swaps only (data cells and launch branches faster, capture branches slower, then data cells with setup to spare slower for power), checked for setup, hold and slew, so no cell moves and no wire changes |
+| `make power-report` | sign-off's per-instance power table by group (clock network, registers, hold and repair buffers, logic, SRAMs) and leakage by flavour, with the SRAMs both by their Liberty and by the specification's figures; `power-report-bad` must fail on a damaged table |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` with every check, beside it the project's own checks (those of `make checks`, the floorplan, supply and pin check and its three bad cases, the scan shift through every chain and its bad cases, the SLVT share of the final netlist), then the power report on sign-off's power table; `RECORD=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views from the final database: GDS, netlist, LEF abstract with the M9 supply pins, Liberty at SS and FF (each in a session of its own), SPEF at the kit's nominal RC corner, both modes' SDC with every value resolved, pin file; then setup at SS and hold at FF of each mode timed from the views alone; `make views-check-bad` must fail on a bad views folder |
 | `make grid-trials` | the seven candidate supply grids of `runs/grid` on the tapped floorplan; four must fail to connect the rails and three must connect them |
 | `make clock-report`, `hold-report` | insertion and skew per gated branch and port group, and the hold buffers by class, at the tree stage and on the final database; each has a bad case |
@@ -92,7 +100,8 @@ at 8 threads, 31 GB for detailed routing), then `make views` and
 
 `.ci/run` calls `make -j3 ci`, which took 18 minutes from a fresh clone with an empty HOME on an
 otherwise idle machine (commit ccddd35, rc 0), and 29.5 minutes from a fresh clone of commit 67fdb24
-at low priority beside a sign-off run (rc 0). The flow part through placement is the longest, and its
+at low priority beside a sign-off run (rc 0), and 26.6 minutes from a fresh clone of commit 24395d4 at
+low priority beside a global-route stage (rc 0). The flow part through placement is the longest, and its
 checks on the placed design run side by side. Threads are pinned by `NUM_CORES` (default
 8). Detailed routing needs about 32 GB with the rails' V1 arrays out (`runs/route_memory.rst`).
 
@@ -120,21 +129,30 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Open items
 
-- Margins are thin: setup closes with 3.2 ps at SS after the ECO stage, and hold with 2.2 ps at FF on
-  an input of combiner bank 2, whose view is typical-only. That input missed by 3.1 ps after routing,
-  although the tree stage and global route had repaired it to 20 ps on estimated wires; the ECO stage's
-  swap of that SRAM's clock path to a faster flavour recovered it. The loss was not split between the
-  SRAM's clock path and the data path (`runs/eighth_route.rst`).
-- Hold buffers: 7,448 (7,164 at the tree stage, 284 at global route), against 14,711 on the seventh
-  route. The two largest classes left are scan links between two leaves of one clock gate (3,069),
-  whose routed hold lost up to 18.6 ps against its estimate so that they keep the 20 ps margin, and
-  functional paths between two gated branches (2,661, skew 31 ps at the median). Re-stitching the
-  chains leaf by leaf within each gate after the tree stage would turn most of the first class into
-  links within one leaf; that is not in the flow.
+- Power: the target of the recovery, the logic outside the SRAMs at most 35.6 mW at TT on the workload
+  (10% below release 1.1's 39.6 mW), is missed; it stands in `signoff/pending` under `logic_power_mw`
+  with the best figure. Three attempts (`runs/power_recovery.rst`): smaller leaf buffers and a tree
+  without the builder's dummy loads saved 0.3 to 1.3 mW at the tree stage but cost 16 to 61 ps of
+  setup; OpenROAD's power recovery at global route saved 0.14 mW and broke setup TNS; hold delay
+  cells, the leaf-by-leaf chains and the ECO stage's threshold-voltage recovery are in the flow. What
+  is left is the datapath logic (15.4 mW), the registers (9.5 mW, most of it clock-pin energy of
+  registers clocked 90% of cycles), the clock tree (7.5 mW) and placement's repair buffers (6.6 mW).
+  The next steps are RTL: 676 tracker registers on the free clock toggle in 0.8% of cycles (0.82 mW
+  and their leaves), and they would need enables that the RTL does not have.
+- The re-stitched chains cost setup at the tree stage (-39.6 against -29.4 ps): the setup repair after
+  the re-stitch took 1,094 buffers against 466, and the cause was not traced. The ninth route's worst
+  path (24 SLVT cells, launched through a builder's delay buffer on the estimator gate's branch) is
+  left to the ECO stage's clock steps.
+- Margins are thin on release 1.1: setup +3.2 ps at SS after the ECO stage, and hold +2.2 ps at FF on
+  an input of combiner bank 2 (typical-only view), reached only through the ECO stage's swap of that
+  SRAM's clock path. Split on the eighth route, the loss lies in the writers' gated clock branch, whose
+  nets the tree stage estimates at 1.5 to 2 times their extracted capacitance; the ninth route repairs
+  SRAM inputs at 30 ps (`runs/power_recovery.rst`).
 - The tree builder balances the 172 gated branches of `clk` to within -50 and +22 ps of the free
   registers. A trial that delayed every early branch to the gated mean took 312 hold buffers away but
   made setup 20 ps worse at the tree stage (`runs/eighth_route.rst`), so no branch balancing of the
-  project's own is in the flow.
+  project's own is in the flow. Functional paths between gated branches carry most of the hold cells
+  left (1,461 of 2,609 at the ninth route's tree stage).
 - The SRAM clock's lead has no upper bound (design review C1): the even estimator SRAM leads the free
   registers by 151 ps at SS on the final database, and its read paths rely on the hold repair at SS.
 - Size: 130,189 cells at synthesis and 146,687 in the final netlist, 2.9 times the planned 51,000. SBG

@@ -176,3 +176,15 @@ timing views are estimates.
      - 0 in the router's report and in sign-off's routing and drc checks
      - 146,687 in the final netlist (130,189 synthesized)
      - 306.18 x 153.09
+   * - :doc:`power_recovery` (ninth route)
+     - b5a7723, SBG 8
+     - clean rebuild with the chains re-stitched by leaf, hold delay cells, the SRAM input margin and the
+       ECO stage's power recovery; routed, ECO stage redone after its end check stopped it; sign-off
+       not run yet
+     - -60.4 at global route; +8.8 after the ECO stage (own extraction)
+     - -0.89 at global route
+     - +10.0 ps at global route (estimate); 2,609 + 142 hold cells
+     - 0
+     - 0 in the router's report
+     - 142,249 in the final netlist (130,189 synthesized)
+     - 306.18 x 153.09

@@ -272,3 +272,90 @@ Only the clock can help that path after routing, so the ECO stage gained a captu
 its launch-branch step: a clock buffer on a failing path's capture branch, below the point it shares
 with the launch branch, moves one flavour slower if the slow corner's TNS falls and neither the worst
 setup nor the worst hold gets worse.
+
+Detailed routing, with the rails' V1 arrays out, went from 29,497 violations after its first pass to
+2,854, 1,585, 32 and 0, in 1 h 41 min (the eighth route 1 h 19 min) at a peak of 30.7 GB. Wire:
+620.7 mm (eighth route 618.8), 1,307,991 vias, M7 1.4 mm.
+
+The first ECO stage took setup from -22.1 to +0.1 ps at SS with 58 data cells and 6 launch-branch clock
+cells (the capture step then had no failing path, as it looked only below zero), and left hold at
++5.8 ps at FF with no SRAM-clock swap (the SRAM inputs' margin held). The recovery then stopped the
+stage::
+
+    eco: clock round 1, 6 failing endpoints, 13 clock cells tried, 6 kept, worst setup 0.1 ps
+    eco: 0 SRAM clocks with an input below 2 ps hold at the fast corner, 0 cells swapped
+    recover: round 1, 4000 tried from 1000000000.0 to 293.6 ps slack, 0 kept, 1 back for the cell guard, 3999 for the round guard, setup 0.1 ps, hold slow 8.8 fast 5.8 ps
+    Error: eco.tcl, 645 recover: timing after recovery below its floors, setup 0.1 ps, hold slow 8.8 fast 5.8 ps
+
+Its setup floor was the larger of the start and the ECO's 3 ps margin, which no round can meet when the
+repairs end below the margin, and its end check stopped the stage as it should. The floor is now the
+setup the repairs left, and the capture-branch step works to the 3 ps margin, keeping a swap that
+improves the worst setup or the TNS (commit ed45052). The ECO stage and the finish stage were then run
+again in the same build folder.
+
+The second ECO stage, with its own extraction::
+
+    eco: clock round 1, 6 failing endpoints, 13 clock cells tried, 6 kept, worst setup 0.1 ps
+    eco: capture clock round 1, 4 failing endpoints, 11 clock cells tried, 3 kept, worst setup 8.7 ps
+    eco: 0 SRAM clocks with an input below 2 ps hold at the fast corner, 0 cells swapped
+    eco: after  slow setup worst      8.7 ps, total       0.0 ps
+    eco: after  fast hold  worst      5.8 ps, total       0.0 ps
+
+Setup closes at +8.7 ps at SS and hold at +5.8 ps at FF before the recovery, on the stage's own
+extraction, against +3.2 and +2.2 ps on the eighth route. Three capture-branch buffers moved one
+flavour slower, and no SRAM clock needed a swap.
+
+The recovery kept its first round (3,998 cells) and then stopped, so it moved far fewer cells than on
+the eighth route's database (18,728)::
+
+    recover: round 2 below its guard with no swapped cell on a failing path, setup 8.03 ps, parasitics read again
+    recover: round 2 below its guard, setup 8.03 ps, hold slow 23.77 fast 5.79 ps, 3988 cells back
+    recover: 3998 cells slower, R 92008 L 28488 SL 21753, SLVT 15.29%, stop: round 2 kept no swap
+
+Its floor is now the setup the repairs left (8.7 ps), and round 2 took that to 8.03 ps on a path that held
+no moved cell and none loading it, even after the parasitics were read again. The round then went back
+whole, and a round that keeps nothing ends the recovery. A smaller batch after such a round, and a floor at
+release 1.1's +3.2 ps where the repairs leave more, are the next changes; neither is in this run.
+
+Final netlist of the ninth route, before sign-off: 142,249 cells (eighth route 146,687), hold cells
+2,598 ``HB4xp67``, 150 ``BUFx2`` and 2 ``BUFx4`` (2,750 against 7,448), SLVT share 15.29% (15.80%).
+
+Before and after
+----------------
+
+The ninth route's sign-off run, which measures power, slew, port skew, IR drop and the extracted slack,
+was started at the end of this session and is not part of this record. What the flow itself measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eighth route (release 1.1)
+     - Ninth route
+   * - hold cells, tree stage + global route
+     - 7,164 + 284
+     - 2,609 + 142 (final 2,750)
+   * - hold cells by class, tree stage: scan links between leaves of one gate / between gated branches / SRAM inputs
+     - 3,022 / 2,564 / 13
+     - 377 / 1,461 / 75
+   * - cells in the final netlist, SLVT share
+     - 146,687, 15.80%
+     - 142,249, 15.29%
+   * - logic outside the SRAMs, tree-stage estimate (mW)
+     - 39.60
+     - 39.46
+   * - setup at global route (ps)
+     - -50.2
+     - -60.4
+   * - setup after the ECO stage, SS (ps)
+     - +3.2 (sign-off)
+     - +8.8 (stage's own extraction)
+   * - hold after the ECO stage, FF (ps)
+     - +2.2 after an SRAM-clock swap (sign-off)
+     - +5.8, no SRAM-clock swap (stage's own extraction)
+   * - global route wire (mm), detailed route wire (mm)
+     - 835.5, 618.8
+     - 835.2, 620.7
+   * - detailed routing time, peak memory
+     - 1 h 19 min, 30.9 GB
+     - 1 h 41 min, 30.7 GB

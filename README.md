@@ -25,8 +25,11 @@ passed the tree stage and global route: hold cells fall from 7,164 + 284 on the 
 2,609 + 142 (scan chains re-stitched by clock leaf after the tree, hold repaired with the platform's
 delay cells, SRAM inputs with a margin of their own), global route ends without overflow at -60.4 ps
 (eighth route -50.2 ps), and the ECO stage now recovers power by threshold voltage and can delay a
-capture branch. NINTH_STATE Its sign-off run has not been made, so none of its figures
-replace the table below, and the power target of the recovery is open (Open items).
+capture branch. Its detailed route is clean (1 h 41 min, 30.7 GB), and its ECO stage closes setup at
++8.8 ps at SS and hold at +5.8 ps at FF on its own extraction, with no SRAM-clock swap, in a final netlist
+of 142,249 cells (146,687 on the eighth route), 2,750 hold cells and an SLVT share of 15.29%. Its sign-off
+run was started at the end of this session and had not finished, so none of its figures replace the table
+below, and the power target of the recovery is open (Open items).
 
 ## Targets and measured results
 

@@ -784,8 +784,9 @@ Timing plan
 - Synthesis maps LVT and RVT first. SLVT is allowed on at most 25% of the cells, for the product
   trees, the reciprocal and the CORDIC stages.
 - On the routed database the ECO stage first moves cells on failing setup paths to a faster flavour,
-  then moves data-path cells with at least 30 ps of setup slack to a slower one, for power, as long as
-  setup at SS and hold at both corners keep their values.
+  then clock cells on the launch branch of failing paths to a faster one and on the capture branch of
+  paths below 3 ps to a slower one, and last moves data-path cells with at least 30 ps of setup slack to
+  a slower flavour, for power, as long as setup at SS and hold at both corners keep their values.
 - The known long paths are the 12x12 and phasor products, the reciprocal, the register-file read into
   the lanes, the combiner add after the SRAM read (218 ps clock to output, the bank multiplexer, a
   22-bit add and saturation, 50 ps setup), and the LLR FIFO pop driven by ``llr_ready``.

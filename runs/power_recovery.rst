@@ -323,8 +323,12 @@ Final netlist of the ninth route, before sign-off: 142,249 cells (eighth route 1
 Before and after
 ----------------
 
-The ninth route's sign-off run, which measures power, slew, port skew, IR drop and the extracted slack,
-was started at the end of this session and is not part of this record. What the flow itself measured:
+The ninth route's sign-off run (``make signoff RECORD=--record`` in the same build folder) was started
+at the end of this session. When this record was written it had passed slack, electrical, clocks, drc,
+lvs, power, gatesim, mutants and every other check that had finished, with ir and routing still running;
+its verdict, port skew, slew and IR drop are not part of this record. Its power step's table gives
+73.67 mW at TT, of which 19.86 mW is the SRAMs' Liberty power, so 39.31 mW outside the SRAMs (eighth
+route 39.64 mW) and 53.81 mW with the SRAMs at the specification's figures. What the flow measured:
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +348,9 @@ was started at the end of this session and is not part of this record. What the 
    * - logic outside the SRAMs, tree-stage estimate (mW)
      - 39.60
      - 39.46
+   * - logic outside the SRAMs, sign-off's power table (mW)
+     - 39.64
+     - 39.31
    * - setup at global route (ps)
      - -50.2
      - -60.4

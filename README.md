@@ -28,8 +28,11 @@ delay cells, SRAM inputs with a margin of their own), global route ends without 
 capture branch. Its detailed route is clean (1 h 41 min, 30.7 GB), and its ECO stage closes setup at
 +8.8 ps at SS and hold at +5.8 ps at FF on its own extraction, with no SRAM-clock swap, in a final netlist
 of 142,249 cells (146,687 on the eighth route), 2,750 hold cells and an SLVT share of 15.29%. Its sign-off
-run was started at the end of this session and had not finished, so none of its figures replace the table
-below, and the power target of the recovery is open (Open items).
+run (`make signoff RECORD=--record`, started at the end of this session) had passed every check that had
+finished when this state was recorded (slack, electrical, clocks, drc, lvs, power, gatesim, mutants and
+the rest), with ir and routing still running; its power step measured 73.7 mW, 39.3 mW of it outside the
+SRAMs (39.6 on the eighth route). Until that run is whole, none of its figures replace the table below,
+and the power target of the recovery is open (Open items).
 
 ## Targets and measured results
 

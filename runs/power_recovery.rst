@@ -325,7 +325,7 @@ Before and after
 
 The ninth route's sign-off run (``make signoff RECORD=--record`` in the same build folder) was started
 at the end of this session. When this record was written it had passed slack, electrical, clocks, drc,
-lvs, power, gatesim, mutants and every other check that had finished, with ir and routing still running;
+lvs, power, ir, gatesim, mutants and every other check that had finished, with routing still running;
 its verdict, port skew, slew and IR drop are not part of this record. Its power step's table gives
 73.67 mW at TT, of which 19.86 mW is the SRAMs' Liberty power, so 39.31 mW outside the SRAMs (eighth
 route 39.64 mW) and 53.81 mW with the SRAMs at the specification's figures. What the flow measured:

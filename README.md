@@ -30,7 +30,7 @@ capture branch. Its detailed route is clean (1 h 41 min, 30.7 GB), and its ECO s
 of 142,249 cells (146,687 on the eighth route), 2,750 hold cells and an SLVT share of 15.29%. Its sign-off
 run (`make signoff RECORD=--record`, started at the end of this session) had passed every check that had
 finished when this state was recorded (slack, electrical, clocks, drc, lvs, power, gatesim, mutants and
-the rest), with ir and routing still running; its power step measured 73.7 mW, 39.3 mW of it outside the
+the rest, ir included), with routing still running; its power step measured 73.7 mW, 39.3 mW of it outside the
 SRAMs (39.6 on the eighth route). Until that run is whole, none of its figures replace the table below,
 and the power target of the recovery is open (Open items).
 

@@ -786,7 +786,9 @@ Timing plan
 - On the routed database the ECO stage first moves cells on failing setup paths to a faster flavour,
   then clock cells on the launch branch of failing paths to a faster one and on the capture branch of
   paths below 3 ps to a slower one, and last moves data-path cells with at least 30 ps of setup slack to
-  a slower flavour, for power, as long as setup at SS and hold at both corners keep their values.
+  a slower flavour, for power, as long as setup at SS and hold at both corners keep their values. It
+  moves them in rounds of up to 4,000 cells; a round that costs setup or hold gives back each of its
+  cells that acts on a failing path, as a cell of the path, a load on it or the driver of a side input.
 - The known long paths are the 12x12 and phasor products, the reciprocal, the register-file read into
   the lanes, the combiner add after the SRAM read (218 ps clock to output, the bank multiplexer, a
   22-bit add and saturation, 50 ps setup), and the LLR FIFO pop driven by ``llr_ready``.

@@ -329,6 +329,26 @@ proc timing_state {} {
         [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
         [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e12}]]
 }
+
+# One clock cell to its twin, kept if the test accepts the timing before and after (worst setup, setup TNS and
+# worst hold, as timing_state gives them), else put back. A kept swap is counted under its label and in the
+# SLVT share. Returns 1 for a kept swap.
+proc try_clock_swap {name twin label accept} {
+    global block slvt_cells original steps
+    set master [[$block findInst $name] getMaster]
+    set state [timing_state]
+    swap_cell $name $twin
+    if {![apply [list {before after} $accept] $state [timing_state]]} {
+        swap_cell $name $master
+        return 0
+    }
+    incr slvt_cells [expr {([flavour $twin] eq "SL") - ([flavour $master] eq "SL")}]
+    if {![dict exists $original $name]} {
+        dict set original $name [$master getName]
+    }
+    dict incr steps "$label [flavour $master] -> [flavour $twin]"
+    return 1
+}
 set clock_swaps 0
 set clock_tried [dict create]
 for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -363,25 +383,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set kept 0
     foreach name $candidates {
         dict set clock_tried $name 1
-        set master [[$block findInst $name] getMaster]
-        set twin [faster_twin $master]
+        set twin [faster_twin [[$block findInst $name] getMaster]]
         if {$twin eq "" || ([flavour $twin] eq "SL" && $slvt_cells >= $slvt_limit)} continue
-        lassign [timing_state] setup_worst setup_total hold_worst
-        swap_cell $name $twin
-        lassign [timing_state] new_setup_worst new_setup_total new_hold_worst
-        if {$new_setup_total > $setup_total && $new_setup_worst >= $setup_worst
-                && $new_hold_worst >= min($hold_worst, $hold_margin)} {
-            if {[flavour $twin] eq "SL"} {
-                incr slvt_cells
-            }
-            if {![dict exists $original $name]} {
-                dict set original $name [$master getName]
-            }
-            dict incr steps "clock [flavour $master] -> [flavour $twin]"
+        if {[try_clock_swap $name $twin clock [format {
+                lassign $before worst total hold
+                lassign $after new_worst new_total new_hold
+                expr {$new_total > $total && $new_worst >= $worst && $new_hold >= min($hold, %s)}
+            } $hold_margin]]} {
             incr clock_swaps
             incr kept
-        } else {
-            swap_cell $name $master
         }
     }
     puts [format "eco: clock round %d, %d failing endpoints, %d clock cells tried, %d kept, worst setup %.1f ps" \
@@ -413,25 +423,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set kept 0
     foreach name $candidates {
         dict set clock_tried $name 1
-        set master [[$block findInst $name] getMaster]
-        set twin [slower_twin $master]
+        set twin [slower_twin [[$block findInst $name] getMaster]]
         if {$twin eq ""} continue
-        lassign [timing_state] setup_worst setup_total hold_worst
-        swap_cell $name $twin
-        lassign [timing_state] new_setup_worst new_setup_total new_hold_worst
-        if {($new_setup_total > $setup_total || $new_setup_worst > $setup_worst) && $new_setup_worst >= $setup_worst
-                && $new_hold_worst >= min($hold_worst, $hold_margin)} {
-            if {[flavour $master] eq "SL"} {
-                incr slvt_cells -1
-            }
-            if {![dict exists $original $name]} {
-                dict set original $name [$master getName]
-            }
-            dict incr steps "capture clock [flavour $master] -> [flavour $twin]"
+        if {[try_clock_swap $name $twin "capture clock" [format {
+                lassign $before worst total hold
+                lassign $after new_worst new_total new_hold
+                expr {($new_total > $total || $new_worst > $worst) && $new_worst >= $worst && $new_hold >= min($hold, %s)}
+            } $hold_margin]]} {
             incr capture_swaps
             incr kept
-        } else {
-            swap_cell $name $master
         }
     }
     puts [format "eco: capture clock round %d, %d failing endpoints, %d clock cells tried, %d kept, worst setup %.1f ps" \
@@ -467,20 +467,13 @@ foreach name $slow_drivers {
         puts "eco: clock driver $name ([$master getName]) has no faster twin"
         continue
     }
-    lassign [timing_state] setup_worst setup_total hold_worst
-    swap_cell $name $twin
-    lassign [timing_state] new_setup_worst new_setup_total new_hold_worst
-    if {$new_setup_worst >= min($setup_worst, 0) && $new_hold_worst >= min($hold_worst, $hold_margin)} {
-        if {[flavour $twin] eq "SL"} {
-            incr slvt_cells
-        }
-        if {![dict exists $original $name]} {
-            dict set original $name [$master getName]
-        }
-        dict incr steps "clock [flavour $master] -> [flavour $twin]"
+    if {[try_clock_swap $name $twin clock [format {
+            lassign $before worst total hold
+            lassign $after new_worst new_total new_hold
+            expr {$new_worst >= min($worst, 0) && $new_hold >= min($hold, %s)}
+        } $hold_margin]]} {
         incr slew_swaps
     } else {
-        swap_cell $name $master
         puts "eco: clock driver $name kept as [$master getName] for timing"
     }
 }

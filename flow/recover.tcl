@@ -2,10 +2,14 @@
 # This file runs in the ECO session after flow/eco.tcl's repairs, with its procs, clock cells and timing. Every
 # moved cell keeps 30 ps of setup slack through it at the slow corner, and each round keeps the design's worst
 # setup and hold. On the eighth route's routed database this moved 18,734 cells for 0.49 mW at TT; a 50 ps guard
-# moved 15,067 for 0.35 mW.
+# moved 15,067 for 0.35 mW. On the ninth route's it moved 18,564 cells (SLVT 15.29 -> 10.10%) for 0.44 mW by an
+# estimate on the ECO's own extraction, once side inputs counted in the round guard below.
 set recover_cell_guard 30
+# A round that has to go back whole, with no moved cell acting on a failing path (a timer fault), is tried again
+# at half the batch, down to 250 cells; its cells stay eligible.
 set recover_batch 4000
-set recover_rounds 16
+set recover_batch_min 250
+set recover_rounds 24
 # A loss below 0.01 ps counts as none, so that floating-point noise undoes no round.
 set recover_noise 0.01
 
@@ -22,29 +26,25 @@ proc flavour_counts {block} {
     return $counts
 }
 
-# Slack through a cell is the worst of its outputs over both corners, in ps; the fast corner's setup never
-# decides. An output on no timed path counts as 1e9 ps.
-proc cell_slack {inst} {
-    set worst 1e9
+# The worst of a cell's outputs for one property over both corners, in ps; an output on no timed path is skipped.
+# Slack through a cell is the worst setup slack of its outputs (the fast corner's setup never decides), 1e9 ps
+# where none is timed. A slower flavour drives a slower edge, so a moved cell's output slew stays below three
+# quarters of its limit.
+proc cell_worst {inst property pick start} {
+    set worst $start
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF"} {
-            set worst [expr {min($worst, $slack)}]
+        set value [get_property $pin $property]
+        if {$value ne "" && $value ne "INF"} {
+            set worst [::tcl::mathfunc::$pick $worst $value]
         }
     }
     return $worst
 }
-
-# A slower flavour drives a slower edge, so a moved cell's output slew stays below three quarters of its limit.
+proc cell_slack {inst} {
+    return [cell_worst $inst slack_max min 1e9]
+}
 proc cell_slew {inst} {
-    set worst 0
-    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew ne "INF"} {
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    return $worst
+    return [cell_worst $inst slew_max max 0]
 }
 
 # Both corners' hold, so that a register's clock pin or a changed load cannot pass unseen.
@@ -100,6 +100,8 @@ puts [format "recover: %d data-path cells of flavour L or SL, R %d L %d SL %d, s
 set recovered [dict create]
 set refused [dict create]
 set recover_stop "bound of $recover_rounds rounds"
+set batch_size $recover_batch
+set halved 0
 for {set round 1} {$round <= $recover_rounds} {incr round} {
     set scored {}
     dict for {name inst} $eligible {
@@ -115,7 +117,7 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
         set recover_stop "no cell above the $recover_cell_guard ps guard"
         break
     }
-    set batch [lrange [lsort -real -decreasing -index 1 $scored] 0 [expr {$recover_batch - 1}]]
+    set batch [lrange [lsort -real -decreasing -index 1 $scored] 0 [expr {$batch_size - 1}]]
 
     set swapped [dict create]
     foreach entry $batch {
@@ -147,6 +149,7 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
     # Round guard
     set round_guard 0
     set renewed 0
+    set whole 0
     while {1} {
         lassign [recover_state] setup slow_hold fast_hold
         set electrical_ok [expr {[sta::max_slew_violation_count] <= $slew_violations_start
@@ -163,15 +166,33 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
             set swapped [dict create]
             break
         }
-        # Each search frees the paths of the one before, so each is read before the next.
+        # A swapped cell acts on a failing path through a net of any pin of the path's cells: as a cell of the
+        # path, as a load, or as the driver of a side input, whose slower edge the timer carries to the cell's
+        # output (on the ninth route a side input of an AOI21 took 0.6 ps from a path with no swapped cell on
+        # it). Each search frees the paths of the one before, so each is read before the next.
         set revert [dict create]
         foreach {delay scene slack} [list max slow $setup_floor min slow $slow_hold_start min fast $fast_hold_start] {
             foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -slack_max $slack \
                     -group_path_count 10000 -endpoint_path_count 1] {
+                set nets [dict create]
                 foreach pin [[$path_end path] pins] {
-                    set net [$pin net]
-                    if {$net eq "NULL"} continue
-                    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+                    if {[$pin is_top_level_port]} {
+                        set net [$pin net]
+                        if {$net ne "NULL"} {
+                            dict set nets [sta::sta_to_db_net $net] 1
+                        }
+                        continue
+                    }
+                    foreach iterm [[sta::sta_to_db_inst [$pin instance]] getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+                                && ![dict exists $clock_nets [$net getName]]} {
+                            dict set nets $net 1
+                        }
+                    }
+                }
+                foreach net [dict keys $nets] {
+                    foreach iterm [$net getITerms] {
                         set name [[$iterm getInst] getName]
                         if {[dict exists $swapped $name]} {
                             dict set revert $name 1
@@ -182,17 +203,28 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
         }
         # No swapped cell on or loading a failing path. In two trials on the eighth route this followed some ten
         # thousand swaps, and undoing the whole round did not bring the slack back, although a new session
-        # timed the same database as before the round. The parasitics are read again once, to renew the timer.
+        # timed the same database as before the round. The parasitics are read again once and every delay is
+        # recomputed, to renew the timer.
         if {[dict size $revert] == 0 && !$renewed} {
             set renewed 1
             puts [format "recover: round %d below its guard with no swapped cell on a failing path, setup %.2f ps, parasitics read again" \
                 $round $setup]
             read_spef -corner slow $::env(ECO_SPEF_SLOW)
             read_spef -corner fast $::env(ECO_SPEF_FAST)
+            sta::delays_invalid
             continue
         }
+        # Still none: the round goes back whole, and its cells stay eligible for the smaller rounds after it.
         if {[dict size $revert] == 0} {
-            set revert $swapped
+            puts [format "recover: round %d below its guard, setup %.2f ps, hold slow %.2f fast %.2f ps, all %d cells back, batch %d -> %d" \
+                $round $setup $slow_hold $fast_hold [dict size $swapped] $batch_size [expr {$batch_size / 2}]]
+            foreach name [dict keys $swapped] {
+                swap_cell $name [dict get $swapped $name]
+                incr round_guard
+            }
+            set swapped [dict create]
+            set whole 1
+            break
         }
         puts [format "recover: round %d below its guard, setup %.2f ps, hold slow %.2f fast %.2f ps, %d cells back" \
             $round $setup $slow_hold $fast_hold [dict size $revert]]
@@ -215,7 +247,14 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
         $round [llength $batch] [lindex $batch 0 1] [lindex $batch end 1] [dict size $swapped] $under_guard \
         $round_guard $setup $slow_hold $fast_hold]
     flush stdout
-    if {[dict size $swapped] == 0} {
+    if {$whole} {
+        incr halved
+        set batch_size [expr {$batch_size / 2}]
+        if {$batch_size < $recover_batch_min} {
+            set recover_stop "round $round went back whole at a batch of [expr {2 * $batch_size}] cells"
+            break
+        }
+    } elseif {[dict size $swapped] == 0} {
         set recover_stop "round $round kept no swap"
         break
     }
@@ -236,7 +275,7 @@ set recover_summary [timing_summary]
 set report [open $::env(REPORTS_DIR)/5_4_recover.rpt w]
 puts $report "Threshold-voltage swaps to a slower flavour on data-path cells, cell guard $recover_cell_guard ps,\
 setup floor [format %.1f $setup_floor] ps at slow"
-puts $report "Stop: $recover_stop"
+puts $report "Stop: $recover_stop; $halved rounds went back whole and halved the batch"
 puts $report ""
 puts $report "Cells by first and last flavour"
 dict for {step count} $recover_steps {

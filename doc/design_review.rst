@@ -280,8 +280,9 @@ and on the RTL, where it passes.
        a gated group into the free group, which the leaf order makes launch from the gate's earliest
        leaf, repaired to 20 ps would end at -3 to -8 ps.
      - None in the flow. On the eighth route every endpoint but the SRAM inputs kept the 20 ps margin
-       and sign-off's worst fast hold was +2.2 ps, on an SRAM input. The ninth route's sign-off hold
-       at FF decides for the new chain order.
+       and sign-off's worst fast hold was +2.2 ps, on an SRAM input. On the ninth route, with the new
+       chain order, sign-off's worst fast hold is +5.8 ps, again on an SRAM input (combiner bank 0's
+       write data), so no such link ended lower.
      - sign-off hold at FF on the ninth route
    * - D2
      - medium
@@ -296,7 +297,9 @@ and on the RTL, where it passes.
        limit with 30 ps of setup slack would pass the recovery's setup and hold guards and fail
        sign-off's slew check.
      - The recovery moves a cell back when its output slew exceeds three quarters of the limit, undoes
-       a round that adds a slew or capacitance violation, and stops the stage if any is left.
+       a round that adds a slew or capacitance violation, and stops the stage if any is left. On the
+       ninth route it moved 18,564 cells with no violation added, and sign-off's worst data slew is
+       288.4 ps against the limit of 320.
      - the ECO stage's log, sign-off ``electrical`` on the ninth route
    * - D4
      - medium

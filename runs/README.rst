@@ -176,15 +176,15 @@ timing views are estimates.
      - 0 in the router's report and in sign-off's routing and drc checks
      - 146,687 in the final netlist (130,189 synthesized)
      - 306.18 x 153.09
-   * - :doc:`power_recovery` (ninth route)
+   * - :doc:`power_recovery` (ninth route, release 1.2)
      - b5a7723, SBG 8
      - clean rebuild with the chains re-stitched by leaf, hold delay cells, the SRAM input margin and the
-       ECO stage's power recovery; routed, ECO stage redone after its end check stopped it; sign-off
-       not run yet
-     - -60.4 at global route; +8.8 after the ECO stage (own extraction)
-     - -0.89 at global route
-     - +10.0 ps at global route (estimate); 2,609 + 142 hold cells
+       ECO stage's power recovery; sign-off twice (SIGNOFF PASS both), the second after the recovery's
+       round guard counted side inputs (ECO of f2a453b); release run of 538fe95
+     - -60.4 at global route; +9.1 at sign-off
+     - -0.89 at global route; 0 at sign-off
+     - +5.8 ps at FF (sign-off, an SRAM input: estimate); 2,750 hold cells
      - 0
-     - 0 in the router's report
-     - 142,249 in the final netlist (130,189 synthesized)
+     - 0 (router and sign-off)
+     - 142,249 in the final netlist (130,189 synthesized), SLVT 10.10%; 38.87 mW outside the SRAMs
      - 306.18 x 153.09

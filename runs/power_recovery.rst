@@ -312,57 +312,205 @@ the eighth route's database (18,728)::
     recover: round 2 below its guard, setup 8.03 ps, hold slow 23.77 fast 5.79 ps, 3988 cells back
     recover: 3998 cells slower, R 92008 L 28488 SL 21753, SLVT 15.29%, stop: round 2 kept no swap
 
-Its floor is now the setup the repairs left (8.7 ps), and round 2 took that to 8.03 ps on a path that held
-no moved cell and none loading it, even after the parasitics were read again. The round then went back
-whole, and a round that keeps nothing ends the recovery. A smaller batch after such a round, and a floor at
-release 1.1's +3.2 ps where the repairs leave more, are the next changes; neither is in this run.
+Final netlist of that ECO stage: 142,249 cells (eighth route 146,687), hold cells 2,598 ``HB4xp67``,
+150 ``BUFx2`` and 2 ``BUFx4`` (2,750 against 7,448), SLVT share 15.29% (15.80%).
 
-Final netlist of the ninth route, before sign-off: 142,249 cells (eighth route 146,687), hold cells
-2,598 ``HB4xp67``, 150 ``BUFx2`` and 2 ``BUFx4`` (2,750 against 7,448), SLVT share 15.29% (15.80%).
+First sign-off run
+------------------
+
+``make signoff RECORD=--record`` in the same build folder (every stage hashed equal, so only sign-off,
+the project's own checks beside it and the power report ran): SIGNOFF PASS, 28 checks pass, 36 min.
+Setup +8.8 ps at SS, hold +5.8 ps at FF, 73.67 mW, of which 39.31 mW outside the SRAMs (``make
+power-report``), clock slew 45.6 ps at TT, port skew 38.5 ps, worst data slew 288.4 ps at SS, static
+drop 1.38% (9.63 mV, VSS). This database was not released: the recovery below replaced its ECO stage.
+
+Recovery: the side inputs
+-------------------------
+
+The round that went back whole was timed again in a session of its own on the ECO stage's database
+(the same 2,000 cells of most slack moved one flavour slower, the ECO's extraction read): setup fell
+from 8.75 to 8.13 ps there too, so it was no timer fault. The path (``tracker.imag_queue[0][8]`` to
+``tracker.product_imag_low[24]``) holds no moved cell and no moved load, but its ``AOI21x1`` (``_140771_``)
+has a side input driven by a moved cell: the timer gives an output pin the worst slew of all its input
+arcs, so the slower side input raised the output slew from 42.8 to 45.8 ps and cost the cells after it
+0.6 ps. The round guard now counts every cell on a net of any pin of a failing path's cells (commit
+f2a453b), so that a round gives back only the cells that act on the path. A round that still has to go
+back whole is retried at half the batch, down to 250 cells. A first trial of the retry alone, with the
+guard as before, halved the batch three times on the same 8.03 ps and then read -504.7 ps, a timer fault
+that re-reading the parasitics clears; it was stopped.
+
+The ECO stage of f2a453b, run again in the ninth route's build folder (24 min, 8 threads; a trial at 4
+threads had given the same swaps)::
+
+    recover: round 1, 4000 tried from 1000000000.0 to 294.9 ps slack, 3866 kept, 1 back for the cell guard, 133 for the round guard, setup 8.8 ps, hold slow 23.8 fast 5.8 ps
+    recover: round 2, 4000 tried from 739.3 to 169.6 ps slack, 3985 kept, 10 back for the cell guard, 5 for the round guard, setup 8.8 ps, hold slow 23.8 fast 5.8 ps
+    recover: round 3, 4000 tried from 284.0 to 113.7 ps slack, 3910 kept, 90 back for the cell guard, 0 for the round guard, setup 9.0 ps, hold slow 23.8 fast 5.8 ps
+    recover: round 4 below its guard with no swapped cell on a failing path, setup -1019.06 ps, parasitics read again
+    recover: round 4, 4000 tried from 165.6 to 86.0 ps slack, 3578 kept, 421 back for the cell guard, 1 for the round guard, setup 8.9 ps, hold slow 23.8 fast 5.8 ps
+    ...
+    recover: round 10, 3800 tried from 37.2 to 30.0 ps slack, 4 kept, 3796 back for the cell guard, 0 for the round guard, setup 9.1 ps, hold slow 23.8 fast 5.8 ps
+    recover: 18564 cells slower, R 103803 L 24079 SL 14367, SLVT 10.10%, stop: round 11 kept no swap
+    recover: worst output slew of a moved cell below 240.0 ps, 0 slew and 0 capacitance violations
+
+The repairs before it gave the same swaps as before (67 data cells, 6 launch-branch and 3
+capture-branch clock cells; the three clock steps now share one procedure). From round 4 on, after some
+12,000 swaps, the first timing of each round read -1 ns or worse on paths that no swap touched; reading
+the parasitics again cleared it every time, and each round ended at or above its floors. 18,564 cells
+moved (L to R 10,329, SL to R 4,615, SL to L 3,620), the SLVT share fell from 15.29% to 10.10%, and
+setup ended at +9.1 ps, hold at +5.8 ps.
+
+Second sign-off run (release candidate)
+----------------------------------------
+
+``make signoff RECORD=--record`` in the same build folder, at commit f2a453b (ECO and finish stages
+redone, every earlier stage hashing equal): SIGNOFF PASS, 28 checks pass, sign-off 31 min; the
+project's own checks beside it pass. ``make power-report``:
+
+.. code-block:: text
+
+   group                     cells  internal switching  leakage    total  mW
+   SRAMs                         7    18.597     0.359    0.902   19.857
+   clock gates                 174     0.086     0.026    0.000    0.111
+   clock tree buffers         2746     3.756     3.441    0.016    7.212
+   registers                 14804     8.317     1.167    0.047    9.532
+   hold buffers               2750     0.096     0.096    0.000    0.192
+   port buffers                363     0.039     0.088    0.000    0.128
+   taps, fill and decap     181339     0.000     0.000    0.000    0.000
+   repair buffers            14274     2.119     4.427    0.044    6.591
+   other logic              107138     8.544     6.418    0.142   15.104
+
+   leakage by flavour: LVT 0.060, RVT 0.010, SLVT 0.180, SRAM 0.902 mW
+   sign-off power:                             73.228 mW
+     SRAMs by their Liberty:                   19.857 mW
+     SRAMs by the specification's figures:     14.500 mW (added by sign-off)
+     everything but the SRAMs:                 38.870 mW
+   block with the SRAMs at the specification's figures:   53.370 mW
+
+Release run and views
+---------------------
+
+``signoff run signoff/sapodilla_eq.toml --release --out build/signoff-release`` from commit 538fe95 (its
+``runs/signoff.csv`` is the second sign-off run's), on the same database, 30 min::
+
+    PASS  gatesim      24 of 24 items passed, 844 s
+    PASS  routing      6 of 6 items passed, 1776 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sapodilla_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its gate-level runs of the final netlist give RE to LLR 18 cycles (20 under backpressure, limit 20) and
+DMRS to phasor 41 (42, limit 44). ``make views`` (14 min) timed from the views alone::
+
+    timing_func_fast.rpt:worst slack               5.8 ps
+    timing_func_slow.rpt:worst slack               9.1 ps
+    timing_shift_fast.rpt:worst slack               7.8 ps
+    timing_shift_slow.rpt:worst slack            5403.7 ps
+    supply shapes on M8 and M9: 82241, 0 outside every pin and obstruction
+    PASS: abstract of sapodilla_eq
 
 Before and after
 ----------------
 
-The ninth route's sign-off run (``make signoff RECORD=--record`` in the same build folder) was started
-at the end of this session. When this record was written it had passed slack, electrical, clocks, drc,
-lvs, power, ir, gatesim, mutants and every other check that had finished, with routing still running;
-its verdict, port skew, slew and IR drop are not part of this record. Its power step's table gives
-73.67 mW at TT, of which 19.86 mW is the SRAMs' Liberty power, so 39.31 mW outside the SRAMs (eighth
-route 39.64 mW) and 53.81 mW with the SRAMs at the specification's figures. What the flow measured:
+Release 1.1 is the eighth route's sign-off; the ninth route's columns are its two sign-off runs above.
+Power is sign-off's at TT on the workload, grouped by ``make power-report``; hold cells by class are
+the tree stage's (``make hold-report``); routing time and memory are the detailed route's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Eighth route (release 1.1)
-     - Ninth route
-   * - hold cells, tree stage + global route
-     - 7,164 + 284
-     - 2,609 + 142 (final 2,750)
+     - Ninth route, first ECO stage
+     - Ninth route, ECO of f2a453b (release 1.2)
+   * - sign-off power (mW)
+     - 73.99
+     - 73.67
+     - 73.23
+   * - everything but the SRAMs (mW); target 35.6
+     - 39.64
+     - 39.31
+     - 38.87 (-1.9%)
+   * - block with the SRAMs at the specification's figures (mW)
+     - 54.14
+     - 53.81
+     - 53.37
+   * - clock tree buffers + clock gates (mW)
+     - 7.22 + 0.11
+     - 7.21 + 0.11
+     - 7.21 + 0.11
+   * - registers (mW)
+     - 9.51
+     - 9.53
+     - 9.53
+   * - hold buffers (mW)
+     - 0.61
+     - 0.19
+     - 0.19
+   * - repair buffers (mW)
+     - 6.58
+     - 6.70
+     - 6.59
+   * - other logic (mW)
+     - 15.48
+     - 15.44
+     - 15.10
+   * - leakage outside the SRAMs: SLVT / LVT / RVT (mW)
+     - 0.269 / 0.067 / 0.009
+     - 0.256 / 0.065 / 0.009
+     - 0.180 / 0.060 / 0.010
+   * - hold cells, tree stage + global route; final netlist
+     - 7,164 + 284; 7,448
+     - 2,609 + 142; 2,750
+     - 2,750
    * - hold cells by class, tree stage: scan links between leaves of one gate / between gated branches / SRAM inputs
      - 3,022 / 2,564 / 13
      - 377 / 1,461 / 75
+     - as the first
    * - cells in the final netlist, SLVT share
      - 146,687, 15.80%
      - 142,249, 15.29%
-   * - logic outside the SRAMs, tree-stage estimate (mW)
-     - 39.60
-     - 39.46
-   * - logic outside the SRAMs, sign-off's power table (mW)
-     - 39.64
-     - 39.31
-   * - setup at global route (ps)
-     - -50.2
-     - -60.4
-   * - setup after the ECO stage, SS (ps)
-     - +3.2 (sign-off)
-     - +8.8 (stage's own extraction)
-   * - hold after the ECO stage, FF (ps)
-     - +2.2 after an SRAM-clock swap (sign-off)
-     - +5.8, no SRAM-clock swap (stage's own extraction)
-   * - global route wire (mm), detailed route wire (mm)
+     - 142,249, 10.10%
+   * - cell area (um2)
+     - 19,480.8
+     - 19,253.1
+     - 19,253.1
+   * - setup at SS (ps); at global route
+     - +3.2; -50.2
+     - +8.8; -60.4
+     - +9.1; -60.4
+   * - hold at FF (ps)
+     - +2.2, after an SRAM-clock swap
+     - +5.8, no SRAM-clock swap
+     - +5.8
+   * - clock slew at TT (ps), limit 60
+     - 45.0
+     - 45.6
+     - 45.6
+   * - worst data slew (ps), limit 320
+     - 286.5 (FF), 277.9 (SS)
+     - 288.4 (SS), 272.3 (FF)
+     - 288.4 (SS), 275.1 (FF)
+   * - port skew (ps), limit 50.85
+     - 31.2
+     - 38.5
+     - 38.5
+   * - static drop, worst rail
+     - 1.43% (10.0 mV)
+     - 1.38% (9.63 mV)
+     - 1.38% (9.66 mV)
+   * - wire: global route (mm), detailed route (mm), vias
      - 835.5, 618.8
-     - 835.2, 620.7
+     - 835.2, 620.7, 1,307,991
+     - as the first
    * - detailed routing time, peak memory
      - 1 h 19 min, 30.9 GB
      - 1 h 41 min, 30.7 GB
+     - as the first
+
+The recovery's target for the logic outside the SRAMs, 35.6 mW, is missed: 38.87 mW is 1.9% below
+release 1.1. Hold cells (2,750, target 4,000), setup (+9.1 ps against +3.2), hold (+5.8 ps against
++2.2) and the SLVT share (10.10% against 15.8%) meet theirs, and every sign-off limit passes. Port
+skew rose from 31.2 to 38.5 ps (limit 50.85): the worst port register is
+``estimator.gen_bypass[7].stored[70]``, clocked 38.5 ps before the mean at SS; its cause was not traced.
+What is left is the datapath (15.1 mW), the registers, clocked on 90% of cycles (9.5 mW), the clock tree
+(7.3 mW) and placement's repair buffers (6.6 mW); the next lever is RTL enables for the tracker's 676
+free-running registers (0.82 mW and their leaves), which this job did not take.

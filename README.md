@@ -7,85 +7,77 @@ combiner adds the repetitions before normalization and a max-log demapper (QPSK 
 LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRAMs, built for a
 1017 ps compute clock.
 
-![Routed layout of the eighth route, M2 to M7](runs/eighth_route_routing.png)
+![Routed layout of the ninth route, M2 to M7](runs/ninth_route_routing.png)
 
-**Status: signed off (SIGNOFF PASS) on the eighth route, release 1.1.** The eighth route
-(`runs/eighth_route.rst`) is a clean rebuild: `make signoff RECORD=--record` from a fresh clone of commit
-de4b87d with an empty build folder, synthesis to the routed database, then the ECO stage, the finish
-stage and the whole sign-off run redone at commit 67fdb24 (every earlier stage hashes equal there). It
-ended SIGNOFF PASS with 28 checks passing and nothing in `signoff/pending`, and the project's own checks
-on the final netlist pass in the same command. Setup at the slow corner closes with 3.2 ps to spare and
-hold at the fast corner with 2.2 ps (on an SRAM data input, whose view is typical-only, so an estimate).
-The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x 157.41 um (0.0489 mm2), fixed at RTL
-freeze. The block is flat, so its timing is the flat timing of this one netlist.
-
-**In progress: the ninth route (power and hold recovery, `runs/power_recovery.rst`).** A clean rebuild
-of the recovered flow (`make signoff RECORD=--record` from a fresh clone with an empty build folder) has
-passed the tree stage and global route: hold cells fall from 7,164 + 284 on the eighth route to
-2,609 + 142 (scan chains re-stitched by clock leaf after the tree, hold repaired with the platform's
-delay cells, SRAM inputs with a margin of their own), global route ends without overflow at -60.4 ps
-(eighth route -50.2 ps), and the ECO stage now recovers power by threshold voltage and can delay a
-capture branch. Its detailed route is clean (1 h 41 min, 30.7 GB), and its ECO stage closes setup at
-+8.8 ps at SS and hold at +5.8 ps at FF on its own extraction, with no SRAM-clock swap, in a final netlist
-of 142,249 cells (146,687 on the eighth route), 2,750 hold cells and an SLVT share of 15.29%. Its sign-off
-run (`make signoff RECORD=--record`, started at the end of this session) had passed every check that had
-finished when this state was recorded (slack, electrical, clocks, drc, lvs, power, gatesim, mutants and
-the rest, ir included), with routing still running; its power step measured 73.7 mW, 39.3 mW of it outside the
-SRAMs (39.6 on the eighth route). Until that run is whole, none of its figures replace the table below,
-and the power target of the recovery is open (Open items).
+**Status: signed off (SIGNOFF PASS) on the ninth route, release 1.2.** The ninth route
+(`runs/power_recovery.rst`) is the power and hold recovery of release 1.1 on the same RTL, die, pins,
+grid and limits, built from a fresh clone with an empty build folder: synthesis, floorplan and
+placement at commit 6d064e9 (byte-identical to the eighth route's), the later stages at the flow as
+it changed, and the ECO, finish and sign-off stages last redone at commit f2a453b; every stage's inputs
+hash equal at the release commit. `make signoff RECORD=--record` ended SIGNOFF PASS with 28 checks
+passing, and the project's own checks on the final netlist pass in the same command. Setup at the slow
+corner closes with 9.1 ps to spare and hold at the fast corner with 5.8 ps (an SRAM input, whose view
+is typical-only, so an estimate). The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x
+157.41 um (0.0489 mm2), fixed at RTL freeze. The block is flat, so its timing is the flat timing of
+this one netlist. Open: the recovery's power target (Open items, `signoff/pending`).
 
 ## Targets and measured results
 
-Measured on the eighth route (clean rebuild of commits de4b87d and 67fdb24, RTL b5a7723) unless the source says otherwise.
+Measured on the ninth route (release 1.2, RTL b5a7723) by its sign-off run unless the source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +3.2 ps after extraction (sign-off), after the ECO stage's threshold-voltage swaps; -50.2 ps at global route | runs/eighth_route, runs/signoff.csv |
-| hold at SS and FF | 8 ps uncertainty | met: +2.2 ps worst (FF, an SRAM data input: estimate), +9.6 ps on scan links within one leaf, every mode and corner; 7,164 + 284 hold buffers | runs/eighth_route |
-| clock slew at TT | 60 ps | met: 45.0 ps worst | runs/eighth_route |
-| data slew | 320 ps (the kit's limit) | met: 286.5 ps worst (FF; 277.9 ps at SS) | runs/eighth_route |
-| port skew | 50.85 ps | 31.2 ps (`tracker.product_imag_low[2]`, SS) | runs/eighth_route |
-| register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | runs/eighth_route |
-| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 982 or 983 on each `clk` chain; shift timed by sign-off at 10 ns; every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | runs/eighth_route |
+| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +9.1 ps after extraction (sign-off), after the ECO stage's threshold-voltage swaps; -60.4 ps at global route | runs/power_recovery, runs/signoff.csv |
+| hold at SS and FF | 8 ps uncertainty | met: +5.8 ps worst (FF, an SRAM input: estimate), every mode and corner; 2,750 hold cells in the final netlist (2,609 at the tree stage, 142 at global route) | runs/power_recovery |
+| clock slew at TT | 60 ps | met: 45.6 ps worst | runs/power_recovery |
+| data slew | 320 ps (the kit's limit) | met: 288.4 ps worst (SS; 275.1 ps at FF) | runs/power_recovery |
+| port skew | 50.85 ps | 38.5 ps (`estimator.gen_bypass[7].stored[70]`, SS; 31.2 ps on release 1.1) | runs/power_recovery |
+| register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | runs/power_recovery |
+| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 982 or 983 on each `clk` chain; shift timed by sign-off at 10 ns; chains re-stitched leaf by leaf after the tree; every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | runs/power_recovery |
 | port budgets | RE 407 ps, descriptor 458 ps, LLR 509 ps, register port 2.5 ns | in the SDC by mean clock arrival; sign-off slack passes in both modes | constraints/func.sdc |
 | throughput | 2 RE per cycle | 2000 RE per 1000 cycles | bench `workload` |
-| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim, runs/eighth_route |
+| RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim, runs/power_recovery |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), as above | as above |
 | coverage | 90% of lines and branches | passes, no exclusion | sign-off coverage, CI |
-| SLVT share | at most 25% of cells | 15.80% of 146,687 cells in the final netlist | scripts/vt_mix.py, runs/eighth_route |
+| SLVT share | at most 25% of cells | 10.10% of 142,249 cells in the final netlist (15.80% on release 1.1) | scripts/vt_mix.py, runs/power_recovery |
 | outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.1%, die 48,875.8 um2 | doc/plan.rst, Outline; sign-off goals |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps on M9 only, with stack pads on M3 to M8 (3.4% of M7's tracks, 16.1% on the fourth route) | flow/pdn.tcl, floorplan check |
-| static IR drop | 3% per rail | 1.43% worst (10.0 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty only, so an estimate) | runs/eighth_route |
-| power | none | 74.0 mW on the workload at TT by sign-off, which adds the specification's SRAM figures (14.5 mW) to the SRAMs' own Liberty power (19.9 mW), so it counts the SRAMs twice; 54.1 mW with the SRAMs at the specification's figures, of which 39.6 mW outside the SRAMs (SRAMs from typical-only views, an estimate) | runs/signoff.csv, `make power-report`, runs/power_recovery.rst |
-| routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/eighth_route |
-| size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 146,687 in the final netlist | runs/eighth_route |
+| static IR drop | 3% per rail | 1.38% worst (9.66 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty and the specification's figures, so an estimate) | runs/power_recovery |
+| power | none | 73.2 mW on the workload at TT by sign-off, which adds the specification's SRAM figures (14.5 mW) to the SRAMs' own Liberty power (19.9 mW), so it counts the SRAMs twice; 53.4 mW with the SRAMs at the specification's figures, of which 38.9 mW outside the SRAMs (39.6 on release 1.1; the recovery's target of 35.6 mW is missed); SRAMs from typical-only views, an estimate | runs/signoff.csv, `make power-report`, runs/power_recovery.rst |
+| routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | runs/power_recovery |
+| size | about 51,000 cells as placed | 130,189 at synthesis at SBG 8, the smallest planned SBG; 142,249 in the final netlist (cell area 19,253 um2) | runs/power_recovery |
 
 ## Releases
 
-Release 1.1 is commit beecca8 on the eighth route's database. `signoff run
-signoff/sapodilla_eq.toml --release`, run from that commit with its `runs/signoff.csv` in place, ended
-SIGNOFF PASS: 29 checks pass, the record check among them (18 of 18 figures within 2% of
-`runs/signoff.csv`); frozen, antenna, rebuilt, levels and faults are not applicable. Both latency
-bounds hold in that run's gate-level simulation of the final netlist (gatesim 24 of 24: RE to LLR 18
-cycles, 20 under backpressure, limit 20; DMRS to phasor 41, 42 under backpressure, limit 44).
+Release 1.2 is commit 538fe95 on the ninth route's database. `signoff run signoff/sapodilla_eq.toml
+--release`, run from that commit with its `runs/signoff.csv` in place, ended SIGNOFF PASS: 29 checks
+pass, the record check among them (18 of 18 figures within 2% of `runs/signoff.csv`); frozen,
+antenna, rebuilt, levels and faults are not applicable. Both latency bounds hold in that run's
+gate-level simulation of the final netlist (gatesim 24 of 24: RE to LLR 18 cycles, 20 under
+backpressure, limit 20; DMRS to phasor 41, 42 under backpressure, limit 44). Against release 1.1 it has
+the same RTL, die, pins, grid and limits, and a recovered layout (`runs/power_recovery.rst`): scan
+chains re-stitched leaf by leaf after the tree, hold repaired with the platform's delay cells, SRAM
+inputs repaired to a margin of their own, and an ECO stage that can delay a capture branch and moves
+data cells with setup to spare to a slower flavour. Hold cells fall from 7,448 to 2,750, cells from
+146,687 to 142,249, the SLVT share from 15.80 to 10.10%, the power outside the SRAMs from 39.64 to
+38.87 mW, and setup rises from +3.2 to +9.1 ps and hold from +2.2 to +5.8 ps with no SRAM-clock swap;
+port skew rises from 31.2 to 38.5 ps (limit 50.85). The hand-off views of release 1.2 (`make views` on
+the ninth route) give setup +9.1 ps at SS and hold +5.8 ps at FF in the functional mode, and +5,403.7
+ps and +7.8 ps in the shift mode, timed from the views alone; the abstract check passes, with all
+82,241 M8 and M9 supply shapes in a pin or an obstruction.
 
-Release 1.2, the power and hold recovery on the same RTL, die and limits, is not made yet: its clean
-rebuild (the ninth route) had not reached sign-off when this state was recorded.
-
-Release 1.0 is commit 94649d3 on the seventh route's database, released the same way (SIGNOFF PASS,
-29 checks, record 18 of 18). Release 1.1 has the same RTL and the same die, and halves the hold
-buffers.
+Release 1.1 is commit beecca8 on the eighth route's database, released the same way (SIGNOFF PASS, 29
+checks, record 18 of 18; setup +3.2 ps, hold +2.2 ps). Release 1.0 is commit 94649d3 on the seventh
+route's database (SIGNOFF PASS, 29 checks, record 18 of 18). Release 1.1 has the same RTL and die as
+1.0, and halves the hold buffers.
 
 Signed off: the flat block at 1017 ps in both modes (func, shift) at SS, TT and FF, with the figures
 of the table above. Not signed off: figures that rest on the SRAMs' typical-only views (their paths,
-power and drop are estimates), and the open items below, none of which the sign-off limits judge as a
-miss. The hand-off views of release 1.1 (`make views` on the eighth route) give setup +3.2 ps at SS
-and hold +2.2 ps at FF in the functional mode, and +5,401.5 ps and +9.6 ps in the shift mode, timed
-from the views alone; the abstract check passes, with all 82,241 M8 and M9 supply shapes in a pin or
-an obstruction.
+power and drop are estimates), and the open items below; of those, only the recovery's power target
+(`signoff/pending`) is a target of this block, and the sign-off limits judge none of them as a miss.
 
-To rebuild a release from a clean checkout of its commit: `make signoff RECORD=--record` (about 4 h
-at 8 threads, 31 GB for detailed routing), then `make views` and
+To rebuild a release from a clean checkout of its commit: `make signoff RECORD=--record` (about 5 h
+at 8 threads on the ninth route, 31 GB for detailed routing), then `make views` and
 `signoff run signoff/sapodilla_eq.toml --release --out build/signoff-release`.
 
 ## Using the repository
@@ -107,7 +99,8 @@ at 8 threads, 31 GB for detailed routing), then `make views` and
 `.ci/run` calls `make -j3 ci`, which took 18 minutes from a fresh clone with an empty HOME on an
 otherwise idle machine (commit ccddd35, rc 0), and 29.5 minutes from a fresh clone of commit 67fdb24
 at low priority beside a sign-off run (rc 0), and 26.6 minutes from a fresh clone of commit 24395d4 at
-low priority beside a global-route stage (rc 0). The flow part through placement is the longest, and its
+low priority beside a global-route stage (rc 0), and 42.6 minutes from a fresh clone of commit f2a453b
+at low priority beside an ECO stage, a sign-off run and a global-route stage (rc 0). The flow part through placement is the longest, and its
 checks on the placed design run side by side. Threads are pinned by `NUM_CORES` (default
 8). Detailed routing needs about 32 GB with the rails' V1 arrays out (`runs/route_memory.rst`).
 
@@ -137,23 +130,25 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 - Power: the target of the recovery, the logic outside the SRAMs at most 35.6 mW at TT on the workload
   (10% below release 1.1's 39.6 mW), is missed; it stands in `signoff/pending` under `logic_power_mw`
-  with the best figure. Three attempts (`runs/power_recovery.rst`): smaller leaf buffers and a tree
-  without the builder's dummy loads saved 0.3 to 1.3 mW at the tree stage but cost 16 to 61 ps of
-  setup; OpenROAD's power recovery at global route saved 0.14 mW and broke setup TNS; hold delay
-  cells, the leaf-by-leaf chains and the ECO stage's threshold-voltage recovery are in the flow. What
-  is left is the datapath logic (15.4 mW), the registers (9.5 mW, most of it clock-pin energy of
-  registers clocked 90% of cycles), the clock tree (7.5 mW) and placement's repair buffers (6.6 mW).
-  The next steps are RTL: 676 tracker registers on the free clock toggle in 0.8% of cycles (0.82 mW
-  and their leaves), and they would need enables that the RTL does not have.
+  with the best figure, 38.9 mW on release 1.2 (1.9% below release 1.1). Three attempts
+  (`runs/power_recovery.rst`): smaller leaf buffers and a tree without the builder's dummy loads saved
+  0.3 to 1.3 mW at the tree stage but cost 16 to 61 ps of setup; OpenROAD's power recovery at global
+  route saved 0.14 mW and broke setup TNS; hold delay cells, the leaf-by-leaf chains and the ECO
+  stage's threshold-voltage recovery (18,564 cells slower, 0.44 mW) are in the flow. What is left is the
+  datapath logic (15.1 mW), the registers (9.5 mW, most of it clock-pin energy of registers clocked 90%
+  of cycles), the clock tree (7.3 mW) and placement's repair buffers (6.6 mW). The next step is RTL: 676
+  tracker registers on the free clock toggle in 0.8% of cycles (0.82 mW and their leaves), and they
+  would need enables that the RTL does not have.
+- Port skew rose from 31.2 ps on release 1.1 to 38.5 ps (limit 50.85 ps) on the estimator's bypass
+  registers; the cause was not traced.
 - The re-stitched chains cost setup at the tree stage (-39.6 against -29.4 ps): the setup repair after
   the re-stitch took 1,094 buffers against 466, and the cause was not traced. The ninth route's worst
-  path (24 SLVT cells, launched through a builder's delay buffer on the estimator gate's branch) is
-  left to the ECO stage's clock steps.
-- Margins are thin on release 1.1: setup +3.2 ps at SS after the ECO stage, and hold +2.2 ps at FF on
-  an input of combiner bank 2 (typical-only view), reached only through the ECO stage's swap of that
-  SRAM's clock path. Split on the eighth route, the loss lies in the writers' gated clock branch, whose
-  nets the tree stage estimates at 1.5 to 2 times their extracted capacitance; the ninth route repairs
-  SRAM inputs at 30 ps (`runs/power_recovery.rst`).
+  path at global route (24 SLVT cells, launched through a builder's delay buffer on the estimator gate's
+  branch) is closed by the ECO stage's clock steps.
+- The ECO session's timer reads setup 1 ns or more wrong after some 12,000 cell swaps, on paths that no
+  swap touched; the recovery reads the parasitics again whenever that happens, which cleared it every
+  time on the ninth route, and the stage stops if timing ends below its floors. The cause in the timer
+  was not traced.
 - The tree builder balances the 172 gated branches of `clk` to within -50 and +22 ps of the free
   registers. A trial that delayed every early branch to the gated mean took 312 hold buffers away but
   made setup 20 ps worse at the tree stage (`runs/eighth_route.rst`), so no branch balancing of the

@@ -510,7 +510,10 @@ The recovery's target for the logic outside the SRAMs, 35.6 mW, is missed: 38.87
 release 1.1. Hold cells (2,750, target 4,000), setup (+9.1 ps against +3.2), hold (+5.8 ps against
 +2.2) and the SLVT share (10.10% against 15.8%) meet theirs, and every sign-off limit passes. Port
 skew rose from 31.2 to 38.5 ps (limit 50.85): the worst port register is
-``estimator.gen_bypass[7].stored[70]``, clocked 38.5 ps before the mean at SS; its cause was not traced.
+``estimator.gen_bypass[7].stored[70]``, clocked 38.5 ps before the mean at SS. Its clock path (the port
+buffers, four ``clk`` tree levels, the bypass gate and three levels below it) has the same cells and
+flavours before and after the ECO stage, so the ECO's clock steps did not move it; the cause in the tree
+stage was not traced.
 What is left is the datapath (15.1 mW), the registers, clocked on 90% of cycles (9.5 mW), the clock tree
 (7.3 mW) and placement's repair buffers (6.6 mW); the next lever is RTL enables for the tracker's 676
 free-running registers (0.82 mW and their leaves), which this job did not take.

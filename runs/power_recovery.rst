@@ -510,10 +510,16 @@ The recovery's target for the logic outside the SRAMs, 35.6 mW, is missed: 38.87
 release 1.1. Hold cells (2,750, target 4,000), setup (+9.1 ps against +3.2), hold (+5.8 ps against
 +2.2) and the SLVT share (10.10% against 15.8%) meet theirs, and every sign-off limit passes. Port
 skew rose from 31.2 to 38.5 ps (limit 50.85): the worst port register is
-``estimator.gen_bypass[7].stored[70]``, clocked 38.5 ps before the mean at SS. Its clock path (the port
-buffers, four ``clk`` tree levels, the bypass gate and three levels below it) has the same cells and
-flavours before and after the ECO stage, so the ECO's clock steps did not move it; the cause in the tree
-stage was not traced.
+``estimator.gen_bypass[7].stored[70]``, clocked 38.5 ps before the mean at SS. Its own clock path is
+the same before and after the ECO stage and arrives within 3.4 ps of the eighth route's (373.2 against
+369.8 ps at SS, read with ``report_checks -format full_clock_expanded`` on both final databases), but the
+mean moved: the ECO's capture-branch step took ``clkbuf_1_0_0_clk``, a first-level buffer of the ``clk``
+tree, from ``BUFx8_ASAP7_75t_L`` to ``_R`` (34.5 to 43.5 ps at SS), which clocks half the registers
+about 9 ps later. The step guards setup and hold, not port skew. Comparing the clock cells of
+``5_3_fillcell.odb`` and ``6_final.odb`` gives the nine clock swaps of the stage: launch branches
+``estimator.estimate_gate.gate`` (R to L), three ``estimator.estimate_clk`` buffers and two
+``tracker.queue_clk`` buffers (L to SL); capture branches ``clkbuf_1_0_0_clk``,
+``clkbuf_leaf_4_lane0.gates[3].gate.gated_clk`` and ``clkbuf_3_7__f_tracker.product_clk`` (L to R).
 What is left is the datapath (15.1 mW), the registers, clocked on 90% of cycles (9.5 mW), the clock tree
 (7.3 mW) and placement's repair buffers (6.6 mW); the next lever is RTL enables for the tracker's 676
 free-running registers (0.82 mW and their leaves), which this job did not take.

@@ -140,8 +140,10 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
   tracker registers on the free clock toggle in 0.8% of cycles (0.82 mW and their leaves), and they
   would need enables that the RTL does not have.
 - Port skew rose from 31.2 ps on release 1.1 to 38.5 ps (limit 50.85 ps) on the estimator's bypass
-  registers. Their clock path is the same before and after the ECO stage; the cause in the tree stage
-  was not traced.
+  registers. The ECO stage's capture-branch step moved a first-level buffer of the `clk` tree
+  (`clkbuf_1_0_0_clk`) one flavour slower, which clocks half the registers about 9 ps later and moves
+  the port registers' mean arrival; the step guards setup and hold but not port skew
+  (`runs/power_recovery.rst`).
 - The re-stitched chains cost setup at the tree stage (-39.6 against -29.4 ps): the setup repair after
   the re-stitch took 1,094 buffers against 466, and the cause was not traced. The ninth route's worst
   path at global route (24 SLVT cells, launched through a builder's delay buffer on the estimator gate's

@@ -407,6 +407,18 @@ DMRS to phasor 41 (42, limit 44). ``make views`` (14 min) timed from the views a
     supply shapes on M8 and M9: 82241, 0 outside every pin and obstruction
     PASS: abstract of sapodilla_eq
 
+Rebuild from one checkout
+-------------------------
+
+A second clean rebuild, ``make route`` from a fresh clone of commit 9fdb69f with an empty build folder
+(8 threads), then ``make finish`` after the checkout moved to commit 878d464 (the ECO stage of f2a453b;
+no earlier stage's inputs differ between the two), repeated the ninth route: ``3_place.odb`` and
+``4_cts.odb`` byte-identical; global route's log line for line equal but for run times (its database
+differs in bytes, so the route stage's hash differs and the stage ran); detailed routing
+29,497 / 2,854 / 1,585 / 32 / 0, 620,727 um and 1,307,991 vias as before, in 1 h 21 min at 30.7 GB; the
+ECO stage's log lines and swap list equal; ``6_final.v`` and ``6_final.def`` byte-identical to release
+1.2's (the GDS differs in bytes). No sign-off run was made on this rebuild.
+
 Before and after
 ----------------
 

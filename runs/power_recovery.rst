@@ -417,7 +417,9 @@ no earlier stage's inputs differ between the two), repeated the ninth route: ``3
 differs in bytes, so the route stage's hash differs and the stage ran); detailed routing
 29,497 / 2,854 / 1,585 / 32 / 0, 620,727 um and 1,307,991 vias as before, in 1 h 21 min at 30.7 GB; the
 ECO stage's log lines and swap list equal; ``6_final.v`` and ``6_final.def`` byte-identical to release
-1.2's (the GDS differs in bytes). No sign-off run was made on this rebuild.
+1.2's (the GDS differs in bytes). ``make signoff RECORD=--record`` on this rebuild at commit e6da247
+ended SIGNOFF PASS (28 checks), its own checks pass, and the ``runs/signoff.csv`` it wrote equals
+release 1.2's in every figure; its power report gives 38.870 mW outside the SRAMs, as before.
 
 Before and after
 ----------------

@@ -15,7 +15,8 @@ grid and limits, built from a fresh clone with an empty build folder: synthesis,
 placement at commit 6d064e9 (byte-identical to the eighth route's), the later stages at the flow as
 it changed, and the ECO, finish and sign-off stages last redone at commit f2a453b; every stage's inputs
 hash equal at the release commit. A second clean rebuild from one checkout gave a byte-identical final
-netlist and DEF (`runs/power_recovery.rst`). `make signoff RECORD=--record` ended SIGNOFF PASS with 28 checks
+netlist and DEF, and its sign-off run (SIGNOFF PASS) wrote the same `runs/signoff.csv`
+(`runs/power_recovery.rst`). `make signoff RECORD=--record` ended SIGNOFF PASS with 28 checks
 passing, and the project's own checks on the final netlist pass in the same command. Setup at the slow
 corner closes with 9.1 ps to spare and hold at the fast corner with 5.8 ps (an SRAM input, whose view
 is typical-only, so an estimate). The RTL is frozen at commit b5a7723 (SBG 8) and the die is 310.50 x

@@ -17,7 +17,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C 
 
 config_section = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk
 
-.PHONY: all signoff-base signoff-eco eco-checks ci-eco eco_copy eco_synth eco_netlist eco_route eco_repair eco_timing eco_finish synth floorplan place cts grt route eco finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image power-report power-report-bad \
+.PHONY: all own-checks ci-resync synth floorplan place cts grt route eco finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image power-report power-report-bad \
 	early clean-flow FORCE
 all: place
 
@@ -179,6 +179,9 @@ ci-flow:
 ci-signoff:
 	signoff run signoff/sapodilla_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
+ci-resync:
+	signoff run signoff/sapodilla_eq_resync.toml --only lock,design,bench --out build/signoff-ci-resync
+
 # OWN CHECKS
 CHECKS := $(CURDIR)/build/checks
 
@@ -194,23 +197,26 @@ checks:
 	tests/unit/llr_output/run.sh
 	tests/unit/register_port/run.sh
 
-ci: ci-signoff checks ci-flow ci-eco
+ci: ci-signoff ci-resync checks ci-flow
 
-include mk/eco.mk
 include mk/views.mk
 
 # SIGN-OFF
-# From release 1.3 the design is release 1.2's database with the functional ECO (mk/eco.mk), signed off by its
-# own configuration. signoff-base signs off release 1.2's database alone. In both the project's own checks run
-# beside the command, with their log in the build folder, and the power report reads the command's power
-# table after it. Any failure fails the target. RECORD=--record renews runs/signoff.csv.
-signoff: signoff-eco
+# Two configurations judge the one layout: the locked bench, and the resynchronization runs with the fault that
+# puts back release 1.2's logic. The project's own checks run beside them, with their log in the build folder, and
+# the power report reads the first configuration's power table after it. Any failure fails the target.
+# RECORD=--record renews runs/signoff.csv.
+own-checks: $(STAMPS)/finish.done
+	$(MAKE) checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad vt-mix VT_NETLIST=$(RESULTS)/6_final.v
 
-signoff-base: $(STAMPS)/finish.done
+signoff: $(STAMPS)/finish.done
 	status=0; \
-	$(MAKE) checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad vt-mix VT_NETLIST=$(RESULTS)/6_final.v \
-		> $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/sapodilla_eq_resync.toml --out build/signoff/sapodilla_eq_resync $(RECORD) \
+		> $(BUILD)/signoff_resync.log 2>&1 & resync=$$!; \
 	signoff run signoff/sapodilla_eq.toml --out build/signoff/sapodilla_eq $(RECORD) || status=$$?; \
+	if ! wait $$resync; then status=1; fi; \
+	tail -n 40 $(BUILD)/signoff_resync.log; \
 	if ! wait $$own; then status=1; echo "own checks failed: $(BUILD)/own_checks.log"; fi; \
 	tail -n 30 $(BUILD)/own_checks.log; \
 	$(MAKE) power-report power-report-bad || status=1; \

@@ -16,6 +16,7 @@
     "rtl/eq_demapper.sv",
     "rtl/eq_llr_output.sv",
     "rtl/eq_register_port.sv",
+    "rtl/eq_resync.sv",
     "rtl/sapodilla_eq.sv"
   ],
   "inc": [],

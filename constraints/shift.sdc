@@ -9,8 +9,14 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: every chain shifts and the clock gates pass the clock
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the scan flops' SE pins are held at 1. The clock gates' test enable is left out of the case
+# analysis, because a gate whose SE is held at 1 passes no clock in OpenSTA, so the clocks reach every register
+# through the gates as in the functional mode. Before scan insertion there is no scan flop to hold.
+set scan_flop_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+    -filter "lib_pin_name == SE"]
+if {[llength $scan_flop_enables]} {
+    set_case_analysis 1 $scan_flop_enables
+}
 # Scan shift: the tester holds test mode high
 set_case_analysis 1 [get_ports test_mode]
 
@@ -35,6 +41,11 @@ set_input_delay {*}$clk_outside -max 4000 $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max 4000 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+
+# CLK: SCAN ENABLE
+# The tester sets scan_en ahead of the shift, so it meets the clock gates like a data input
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 # CLK: DATA PORTS
 set clk_inputs [get_ports {desc_valid desc_data[*] re_valid re_tag[*] re_lane0_data[*] re_lane1_data[*] llr_ready}]

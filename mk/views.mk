@@ -1,10 +1,8 @@
 # HAND-OFF VIEWS
-# Every view is made from the final database and the files the finish stage wrote with it: from release 1.3
-# those of the functional ECO (mk/eco.mk), and with VIEWS_RESULTS=$(RESULTS) VIEWS_DONE=$(STAMPS)/finish.done
-# those of release 1.2's flow.
+# Every view is made from the final database and the files the finish stage wrote with it.
 VIEWS ?= $(CURDIR)/build/views
-VIEWS_RESULTS ?= $(ECO_RESULTS)
-VIEWS_DONE ?= $(STAMPS)/eco_finish.done
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_DONE ?= $(STAMPS)/finish.done
 VIEWS_THREADS ?= 2
 VIEWS_MODES := func shift
 

@@ -21,7 +21,9 @@ class SapodillaModel:
         self.tracker = Tracker(sbg)
         self.combiner = Combiner()
         self.tag_errors = 0
+        self.late_descriptors = 0
         self.bypass_slots = 0
+        self.timing_doubts = 0
         self.keep_equalized = False
         self.equalized = []
         self.compute_reset()
@@ -36,8 +38,8 @@ class SapodillaModel:
         self.descriptor = None
         self.context = None
 
-    def push_descriptor(self, word):
-        self.ingest.push(word)
+    def push_descriptor(self, word, late=False):
+        self.ingest.push(word, late)
 
     def queue_room(self):
         return len(self.ingest.queue) < 2
@@ -47,17 +49,18 @@ class SapodillaModel:
         outcome = self.ingest.accept(tag)
         kind = outcome["kind"]
 
-        if kind == "error":
+        if outcome["error"]:
             self.tag_errors += 1
             self.combiner.tag_error()
-            if outcome["symbol"] == 0 and outcome["pair"] > 0:
+            if outcome["cut_dmrs"]:
                 self.tracker.abandon(self.descriptor["source"])
-            return None
-        if kind == "drop":
+        if kind in ("error", "drop"):
             return None
 
         if kind == "dmrs":
             if outcome["start"]:
+                self.late_descriptors += int(outcome["late"])
+                self.timing_doubts += int(outcome["doubt"])
                 self.descriptor = outcome["descriptor"]
                 self.dmrs = []
             self.dmrs.append(lane0)

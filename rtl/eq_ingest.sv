@@ -32,6 +32,7 @@ module eq_ingest
   output logic [47:0]            dmrs_data,
   output logic                   dmrs_last,
   output logic                   slot_dmrs_start,
+  output logic                   slot_config_take,
   output logic                   dmrs_source,
   output logic [7:0]             dmrs_slot,
   output logic [8:0]             dmrs_k0,
@@ -58,7 +59,28 @@ module eq_ingest
 
   // STATUS
   output logic                   tag_error,
-  output logic                   late_descriptor
+  output logic                   late_descriptor,
+
+  // RESYNCHRONIZATION
+  output logic                   re_transfer,
+  output logic                   started,
+  output logic                   head_valid,
+  output logic                   second_valid,
+  output logic                   second_issued,
+  output logic [3:0]             head_slot_low,
+  output logic [3:0]             second_slot_low,
+  output logic                   pop,
+  output logic                   early_start,
+  output logic                   tag_error_now,
+  output logic                   late_now,
+  output logic                   done_now,
+  output logic [6:0]             pair,
+  input  logic                   queue_pop,
+  input  logic                   hold_start,
+  input  logic                   error_event,
+  input  logic                   late_event,
+  input  logic                   done_masked,
+  input  logic [6:0]             port_pair
 );
 
   localparam int LAST_PAIR = PAIRS - 1;
@@ -72,10 +94,7 @@ module eq_ingest
 
   logic [DESC_W-1:0] head;
   logic [DESC_W-1:0] second;
-  logic              head_valid;
   logic              head_issued;
-  logic              second_valid;
-  logic              second_issued;
 
   assign head = entry_data[read_pointer];
   assign second = entry_data[~read_pointer];
@@ -84,28 +103,24 @@ module eq_ingest
   assign second_valid = entry_valid[~read_pointer];
   assign second_issued = entry_issued[~read_pointer];
 
-  logic [3:0] head_slot_low;
   logic [3:0] head_nsym;
   logic       head_source;
 
   assign head_slot_low = head[D_SLOT_LSB +: 4];
   assign head_nsym = head[D_NSYM_LSB +: 4];
   assign head_source = head[D_SOURCE];
+  assign second_slot_low = second[D_SLOT_LSB +: 4];
 
   // SEQUENCER STATE
   logic       resync;
-  logic       started;                // head slot has begun
   logic [3:0] symbol;                 // expected next pair
-  logic [6:0] pair;
   logic       late_seen;
   logic       start_pending;          // slot start held in the port registers until its jump is done
 
   // TAG CHECK
-  logic        re_transfer;
   logic        desc_transfer;
   logic [15:0] expected_tag;
   logic        tag_match;
-  logic        done_now;
   logic        head_ready;
   logic        second_ready;
   logic        last_expected;
@@ -117,16 +132,14 @@ module eq_ingest
 
   // The estimator clears jump_done one cycle after the slot start, so it is masked in that cycle.
   assign done_now = jump_done & ~slot_dmrs_start;
-  assign head_ready = head_valid & head_issued & done_now;
-  assign second_ready = second_valid & second_issued & done_now;
+  assign head_ready = head_valid & head_issued & done_masked;
+  assign second_ready = second_valid & second_issued & done_masked;
   assign last_expected = pair == LAST_PAIR[6:0] && symbol == head_nsym;
 
   // SLOT EVENTS
   logic start_slot;
   logic slot_accept;
   logic slot_end;
-  logic tag_error_now;
-  logic pop;
   logic push;
   logic held_start;
   logic begin_slot;
@@ -155,13 +168,11 @@ module eq_ingest
   logic ready_state;
   logic re_ready_next;
   logic waiting_for_head;
-  logic early_start;
-  logic late_now;
 
   // Apart from a slot start held for its jump, only the end of a slot can lead to a wait for the next
   // descriptor. Every other outcome of a transfer (next pair, tag error, RESYNC drop) is ready again.
   always_comb begin
-    if (early_start) begin
+    if (hold_start) begin
       ready_state = 1'b0;
     end else if (re_transfer) begin
       ready_state = ~started | ~tag_match | ~last_expected | second_ready;
@@ -178,7 +189,9 @@ module eq_ingest
   // is held low until the jump is done, as for any late descriptor.
   assign waiting_for_head = ~started & ~resync & ~head_ready;
   assign early_start = re_transfer & resync & tag_match & head_valid & ~head_ready;
-  assign late_now = ((re_valid & waiting_for_head) | early_start) & ~late_seen;
+  // A slot is late when its own DMRS pair 0 (the head's expected tag) is offered before its jump is done.
+  // A pair offered with the queue empty counts once its descriptor is the head and the pair is still offered.
+  assign late_now = ((re_valid & waiting_for_head & head_valid & tag_match) | early_start) & ~late_seen;
 
   // STATUS PULSES
   // The port gates re_ready and desc_ready with the raw rst_n, which this unit does not see, so at the
@@ -213,6 +226,7 @@ module eq_ingest
       dmrs_valid <= 1'b0;
       dmrs_last <= 1'b0;
       slot_dmrs_start <= 1'b0;
+      slot_config_take <= 1'b0;
       data_valid <= 1'b0;
       data_accept <= 1'b0;
       slot_data_start <= 1'b0;
@@ -226,7 +240,7 @@ module eq_ingest
       if (issue_second) begin
         entry_issued[~read_pointer] <= 1'b1;
       end
-      if (pop) begin
+      if (queue_pop) begin
         entry_valid[read_pointer] <= 1'b0;
         entry_issued[read_pointer] <= 1'b0;
         read_pointer <= ~read_pointer;
@@ -248,7 +262,7 @@ module eq_ingest
       end else if (begin_slot) begin
         started <= 1'b1;
       end
-      if (early_start) begin
+      if (hold_start) begin
         start_pending <= 1'b1;
       end else if (held_start) begin
         start_pending <= 1'b0;
@@ -281,11 +295,13 @@ module eq_ingest
       dmrs_valid <= begin_slot | (slot_accept & symbol == 4'd0);
       dmrs_last <= slot_accept & symbol == 4'd0 & pair == LAST_PAIR[6:0];
       slot_dmrs_start <= begin_slot;
+      // the cycle after a slot's DMRS pair 0 is accepted, also when its start is held for the jump
+      slot_config_take <= start_slot | hold_start;
       data_valid <= slot_accept & symbol != 4'd0;
       data_accept <= slot_accept & symbol != 4'd0;
       slot_data_start <= slot_accept & symbol == 4'd1 & pair == 7'd0;
-      tag_error_pipe <= {tag_error_pipe[1:0], tag_error_now};
-      late_pipe <= {late_pipe[1:0], late_now};
+      tag_error_pipe <= {tag_error_pipe[1:0], error_event};
+      late_pipe <= {late_pipe[1:0], late_event};
     end
   end
 
@@ -342,9 +358,9 @@ module eq_ingest
     data_lane0 <= re_lane0_data;
     data_lane1 <= re_lane1_data;
     data_symbol <= symbol;
-    data_pair <= pair;
+    data_pair <= port_pair;
     data_entry <= entry_next;
-    data_tag <= {head_slot_low, 1'b0, symbol, pair};
+    data_tag <= {head_slot_low, 1'b0, symbol, port_pair};
   end
 
   assign dmrs_data = data_lane0;

@@ -1,4 +1,4 @@
-// Phasor and gain register file with four read and two write ports.
+// Phasor and gain register file with three read and two write ports.
 module eq_phasor_regfile #(
   parameter int SBG = eq_pkg::SBG,
   localparam int ENTRIES = 2 * SBG,
@@ -11,8 +11,6 @@ module eq_phasor_regfile #(
   output logic [35:0]           r0_data,
   input  logic [INDEX_BITS-1:0] r1_index,
   output logic [35:0]           r1_data,
-  input  logic [INDEX_BITS-1:0] r2_index,
-  output logic [35:0]           r2_data,
   input  logic [INDEX_BITS-1:0] r3_index,
   output logic [35:0]           r3_data,
   input  logic                  w0_enable,
@@ -73,7 +71,6 @@ module eq_phasor_regfile #(
 
   assign r0_data = read_entry(r0_index);
   assign r1_data = read_entry(r1_index);
-  assign r2_data = read_entry(r2_index);
   assign r3_data = read_entry(r3_index);
 
 endmodule

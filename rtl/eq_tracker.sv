@@ -15,6 +15,7 @@ module eq_tracker #(
   input  logic [15:0]           sb_noise,
   input  logic                  sb_last,
   input  logic                  slot_dmrs_start,
+  input  logic                  slot_config_take,
   input  logic                  dmrs_source,
   input  logic [7:0]            dmrs_slot,
   input  logic [8:0]            dmrs_k0,
@@ -28,8 +29,6 @@ module eq_tracker #(
   input  logic [3:0]            ki_shift,
   input  logic [3:0]            nf_shift,
   input  logic [11:0]           init_gain,
-  output logic [INDEX_BITS-1:0] r2_index,
-  input  logic [35:0]           r2_data,
   output logic                  w0_enable,
   output logic [INDEX_BITS-1:0] w0_index,
   output logic [35:0]           w0_data,
@@ -149,6 +148,25 @@ module eq_tracker #(
     end
   end
 
+  // SLOT CONFIGURATION
+  // GAIN_INIT and LOOP are taken once per slot, one cycle after its DMRS pair 0 is accepted, and hold for
+  // the whole slot. A register-port write reaches the configuration registers through the request's
+  // synchronizer, at least three clk edges after cfg_req rises, so a write whose request rose after the
+  // acceptance is never taken by that slot.
+  logic [3:0]  slot_kp_shift;
+  logic [3:0]  slot_ki_shift;
+  logic [3:0]  slot_nf_shift;
+  logic [11:0] slot_init_gain;
+
+  always_ff @(posedge clk) begin
+    if (slot_config_take) begin
+      slot_kp_shift <= kp_shift;
+      slot_ki_shift <= ki_shift;
+      slot_nf_shift <= nf_shift;
+      slot_init_gain <= init_gain;
+    end
+  end
+
   // REWRITE TRIGGER
   logic [4:0] pair_subband;
   logic       pair_last;
@@ -190,11 +208,12 @@ module eq_tracker #(
   // SUBBAND STATE
   logic [INDEX_BITS-1:0] sb_entry;
   logic [INDEX_BITS-1:0] read_entry;
-  logic [115:0]          state_word [ENTRIES];  // reference, noise, est, integ
-  logic [115:0]          read_word;
+  logic [127:0]          state_word [ENTRIES];  // reference, noise, est, integ, gain
+  logic [127:0]          read_word;
   logic [67:0]           read_reference;
   logic [15:0]           read_noise;
   logic [31:0]           read_loop;
+  logic [11:0]           read_gain;
   logic                  noise_write;
   logic [INDEX_BITS-1:0] noise_entry;
   logic [15:0]           noise_value;
@@ -209,9 +228,11 @@ module eq_tracker #(
     logic reference_clk;
     logic noise_clk;
     logic loop_clk;
+    logic gain_clk;
     logic [67:0] reference;
     logic [15:0] noise;
     logic [31:0] loop_state;
+    logic [11:0] gain;
 
     clock_gate reference_gate (
       .clk       (clk),
@@ -234,6 +255,19 @@ module eq_tracker #(
       .gated_clk (loop_clk)
     );
 
+    // The gain of the entry's last phasor write, so a register-port write of the entry is not copied on.
+    // As in the register file, the gate also opens in reset and an entry without a write holds its value.
+    logic gain_hit;
+
+    assign gain_hit = w0_enable && w0_index == INDEX_BITS'(e);
+
+    clock_gate gain_gate (
+      .clk       (clk),
+      .enable    (gain_hit | rst),
+      .scan_en   (scan_en),
+      .gated_clk (gain_clk)
+    );
+
     // reset loads junk here, which is harmless because the first slot of a source rewrites every entry
     always_ff @(posedge reference_clk) begin
       reference <= {sb_sum1_q, sb_sum1_i, sb_sum0_q, sb_sum0_i};
@@ -247,18 +281,24 @@ module eq_tracker #(
       loop_state <= loop_value;
     end
 
-    assign state_word[e] = {reference, noise, loop_state};
+    always_ff @(posedge gain_clk) begin
+      if (gain_hit) begin
+        gain <= w0_data[35:24];
+      end
+    end
+
+    assign state_word[e] = {reference, noise, loop_state, gain};
   end
 
   // one-hot AND-OR read, which maps onto AOI22 cells instead of a binary mux tree
   always_comb begin
     read_word = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      read_word = read_word | ({116{read_entry == INDEX_BITS'(e)}} & state_word[e]);
+      read_word = read_word | ({128{read_entry == INDEX_BITS'(e)}} & state_word[e]);
     end
   end
 
-  assign {read_reference, read_noise, read_loop} = read_word;
+  assign {read_reference, read_noise, read_loop, read_gain} = read_word;
 
   // CAPTURE
   logic                  capture_valid;
@@ -480,7 +520,7 @@ module eq_tracker #(
     noise_difference <= signed'({1'b0, capture_noise}) - signed'({1'b0, capture_nf});
   end
 
-  assign noise_filtered = 17'(signed'({1'b0, capture_nf}) + (noise_difference >>> nf_shift));
+  assign noise_filtered = 17'(signed'({1'b0, capture_nf}) + (noise_difference >>> slot_nf_shift));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -668,7 +708,7 @@ module eq_tracker #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       if (result_valid && result_mode == LINEAR && result_tag.entry[2:0] == 3'(c)) begin
-        context_gain[c] <= result_tag.zero ? init_gain : result_gain;
+        context_gain[c] <= result_tag.zero ? slot_init_gain : result_gain;
       end
     end
   end
@@ -748,8 +788,8 @@ module eq_tracker #(
   logic signed [16:0]    error_proportional;
   logic signed [16:0]    init_angle;
 
-  assign error_integral = error >>> ki_shift;
-  assign error_proportional = error >>> kp_shift;
+  assign error_integral = error >>> slot_ki_shift;
+  assign error_proportional = error >>> slot_kp_shift;
   assign init_angle = (17'sd7 - 17'(error_measure)) >>> 4;
 
   always_ff @(posedge clk) begin
@@ -831,8 +871,6 @@ module eq_tracker #(
   logic [11:0]           rewrite_product_gain;
   logic signed [20:0]    rewrite_sum;
 
-  assign r2_index = rewrite_entry;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       rewrite_est_valid <= 1'b0;
@@ -848,7 +886,8 @@ module eq_tracker #(
       rewrite_est <= read_loop[31:16];
       rewrite_est_symbol <= rewrite_symbol;
       rewrite_est_entry <= rewrite_entry;
-      rewrite_est_gain <= r2_data[35:24];
+      // the tracker's own gain of the entry, with the phasor write of the same cycle passed through
+      rewrite_est_gain <= (w0_enable && w0_index == rewrite_entry) ? w0_data[35:24] : read_gain;
     end
     if (rewrite_est_valid) begin
       rewrite_product <= 21'(rewrite_est) * 21'(signed'({1'b0, rewrite_est_symbol}));

@@ -103,6 +103,7 @@ module sapodilla_eq
   logic [47:0]            dmrs_data;
   logic                   dmrs_last;
   logic                   slot_dmrs_start;
+  logic                   slot_config_take;
   logic                   dmrs_source;
   logic [7:0]             dmrs_slot;
   logic [8:0]             dmrs_k0;
@@ -123,6 +124,25 @@ module sapodilla_eq
   logic [5:0]             ctx_llr_scale;
   logic                   tag_error;
   logic                   late_descriptor;
+  logic                   re_transfer;
+  logic                   started;
+  logic                   head_valid;
+  logic                   second_valid;
+  logic                   second_issued;
+  logic [3:0]             head_slot_low;
+  logic [3:0]             second_slot_low;
+  logic                   pop;
+  logic                   early_start;
+  logic                   tag_error_now;
+  logic                   late_now;
+  logic                   done_now;
+  logic [6:0]             pair;
+  logic                   queue_pop;
+  logic                   hold_start;
+  logic                   error_event;
+  logic                   late_event;
+  logic                   done_masked;
+  logic [6:0]             port_pair;
 
   eq_ingest ingest (
     .clk               (clk),
@@ -146,6 +166,7 @@ module sapodilla_eq
     .dmrs_data         (dmrs_data),
     .dmrs_last         (dmrs_last),
     .slot_dmrs_start   (slot_dmrs_start),
+    .slot_config_take  (slot_config_take),
     .dmrs_source       (dmrs_source),
     .dmrs_slot         (dmrs_slot),
     .dmrs_k0           (dmrs_k0),
@@ -166,7 +187,26 @@ module sapodilla_eq
     .ctx_modulation    (ctx_modulation),
     .ctx_llr_scale     (ctx_llr_scale),
     .tag_error         (tag_error),
-    .late_descriptor   (late_descriptor)
+    .late_descriptor   (late_descriptor),
+    .re_transfer       (re_transfer),
+    .started           (started),
+    .head_valid        (head_valid),
+    .second_valid      (second_valid),
+    .second_issued     (second_issued),
+    .head_slot_low     (head_slot_low),
+    .second_slot_low   (second_slot_low),
+    .pop               (pop),
+    .early_start       (early_start),
+    .tag_error_now     (tag_error_now),
+    .late_now          (late_now),
+    .done_now          (done_now),
+    .pair              (pair),
+    .queue_pop         (queue_pop),
+    .hold_start        (hold_start),
+    .error_event       (error_event),
+    .late_event        (late_event),
+    .done_masked       (done_masked),
+    .port_pair         (port_pair)
   );
 
   // CHANNEL ESTIMATOR
@@ -212,9 +252,32 @@ module sapodilla_eq
     .sb_last           (sb_last)
   );
 
+  // RESYNCHRONIZATION
+  eq_resync resync (
+    .re_tag          (re_tag),
+    .re_transfer     (re_transfer),
+    .started         (started),
+    .head_valid      (head_valid),
+    .second_valid    (second_valid),
+    .second_issued   (second_issued),
+    .head_slot_low   (head_slot_low),
+    .second_slot_low (second_slot_low),
+    .pop             (pop),
+    .early_start     (early_start),
+    .tag_error_now   (tag_error_now),
+    .late_now        (late_now),
+    .done_now        (done_now),
+    .jump_start      (jump_start),
+    .pair            (pair),
+    .queue_pop       (queue_pop),
+    .hold_start      (hold_start),
+    .error_event     (error_event),
+    .late_event      (late_event),
+    .done_masked     (done_masked),
+    .port_pair       (port_pair)
+  );
+
   // TRACKER
-  logic [ENTRY_WIDTH-1:0] r2_index;
-  logic [35:0]            r2_data;
   logic                   w0_enable;
   logic [ENTRY_WIDTH-1:0] w0_index;
   logic [35:0]            w0_data;
@@ -238,6 +301,7 @@ module sapodilla_eq
     .sb_noise             (sb_noise),
     .sb_last              (sb_last),
     .slot_dmrs_start      (slot_dmrs_start),
+    .slot_config_take     (slot_config_take),
     .dmrs_source          (dmrs_source),
     .dmrs_slot            (dmrs_slot),
     .dmrs_k0              (dmrs_k0),
@@ -251,8 +315,6 @@ module sapodilla_eq
     .ki_shift             (ki_shift),
     .nf_shift             (nf_shift),
     .init_gain            (init_gain),
-    .r2_index             (r2_index),
-    .r2_data              (r2_data),
     .w0_enable            (w0_enable),
     .w0_index             (w0_index),
     .w0_data              (w0_data),
@@ -277,8 +339,6 @@ module sapodilla_eq
     .r0_data   (r0_data),
     .r1_index  (data_entry),
     .r1_data   (r1_data),
-    .r2_index  (r2_index),
-    .r2_data   (r2_data),
     .r3_index  (r3_index),
     .r3_data   (r3_data),
     .w0_enable (w0_enable),
@@ -462,5 +522,6 @@ module sapodilla_eq
     .phasor_latency       (phasor_latency),
     .phasor_latency_valid (phasor_latency_valid)
   );
+
 
 endmodule

@@ -35,13 +35,11 @@ foreach line [split [read $log] \n] {
 }
 close $log
 
-# OpenSTA passes no edge through a clock gate whose test enable is held high, so in shift mode the gated
-# registers read as unconstrained. That mode is judged on its constraints alone.
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $log_file.setup
 set log [open $log_file.setup]
 set setup_report [string trim [read $log]]
 close $log
-if {$setup_report ne "" && $mode ne "shift"} {
+if {$setup_report ne ""} {
     puts $setup_report
     fail "check_setup in $mode mode is not clean"
 }

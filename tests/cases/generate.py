@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import pathlib
 import re
 import sys
@@ -91,6 +92,16 @@ class Run:
         self.items.append([self.segment, 0xFFF, 0, st.re_tag(slot, symbol, pair), (1, 2, 3, 4), (5, 6, 7, 8)])
         return len(self.items) - 1
 
+    def stray(self, slot, block, modulation=st.QAM16, nsym=2, k0=20, start_symbol=1):
+        """A whole slot sent without its descriptor."""
+        c_init = st.c_init_of(slot, start_symbol, N_ID[slot % 2])
+        dmrs, data = st.slot_grid(self.rng, self.channels[slot % 2], slot, c_init, k0, start_symbol,
+                                  self.block(block, modulation), nsym)
+        first = len(self.items)
+        for tag, lane0, lane1 in st.slot_pairs(slot, dmrs, data):
+            self.items.append([self.segment, 0xFFF, 0, tag, lane0, lane1])
+        return first
+
     def item_of(self, first, symbol, pair):
         return first + PAIRS * symbol + pair
 
@@ -100,6 +111,10 @@ class Run:
 
     def drop_pair(self, at):
         del self.items[at]
+
+    def cut(self, at):
+        """Drop every pair from index at on, so that the slot added last is cut short or never sent."""
+        del self.items[at:]
 
     # RESETS AND REGISTER ACCESSES
 
@@ -117,22 +132,71 @@ class Run:
     def expect(self):
         """Feed the model segment by segment, in the order the bench transfers."""
         model = self.model
-        descriptors = list(enumerate(self.descriptors))
         segment = None
         cursor = 0
+        released = set()
+        since_pop = None
+        fresh = []
+
+        def push():
+            nonlocal cursor
+            while model.queue_room() and cursor < len(self.descriptors) and self.descriptors[cursor][0] == segment:
+                flags = self.descriptors[cursor][1]
+                if flags & LATE and cursor not in released:
+                    break
+                model.push_descriptor(self.descriptors[cursor][2], late=bool(flags & LATE))
+                if since_pop is not None:
+                    fresh.append(cursor)
+                cursor += 1
+
         for item in self.items:
             if item[0] != segment:
                 segment = item[0]
                 model.compute_reset()
-                while cursor < len(descriptors) and descriptors[cursor][1][0] < segment:
+                since_pop = None
+                while cursor < len(self.descriptors) and self.descriptors[cursor][0] < segment:
                     cursor += 1
-            while model.queue_room() and cursor < len(descriptors) and descriptors[cursor][1][0] == segment:
-                model.push_descriptor(descriptors[cursor][1][2])
-                cursor += 1
+            push()
+
+            # desc_ready is registered, so a descriptor sent after a pop is in the queue only from the third
+            # cycle on. The model pushes it at once, and a pair in between that is not held for it must not
+            # depend on it.
+            if fresh and since_pop < 2 and not (item[2] & LEAD and item[1] >= fresh[0]):
+                self.check_queue_timing(item[3], len(fresh))
+            depth = len(model.ingest.queue)
+
+            # A late descriptor follows its DMRS pair 0. The pair waits for it only where re_ready is low without
+            # a descriptor, and is taken ahead of it otherwise.
+            late_item = item[2] & LATE
+            if late_item and model.ingest.waiting():
+                released.add(item[1])
+                push()
             result = model.accept(item[3], item[4], item[5])
+            if late_item:
+                released.add(item[1])
+            if len(model.ingest.queue) < depth:
+                since_pop = 0
+                fresh = []
+            elif since_pop is not None:
+                since_pop += 1
             if result is not None:
                 tag, lane0, lane1 = result
                 self.expected.append((segment, tag, lane0, lane1))
+
+    def check_queue_timing(self, tag, fresh):
+        def judge(ingest):
+            outcome = ingest.accept(tag)
+            return outcome["kind"], outcome["error"], outcome["start"], outcome["dropped"]
+
+        if self.model.ingest.started:
+            return
+        early = copy.deepcopy(self.model.ingest)
+        del early.queue[-fresh:]
+        del early.timing[-fresh:]
+        if early.waiting():
+            return
+        assert judge(early) == judge(copy.deepcopy(self.model.ingest)), \
+            f"{self.name}: pair {tag:04x} right after a pop depends on a descriptor still in flight"
 
     # FILES
 
@@ -173,9 +237,10 @@ class Run:
 
     def finish(self, status=None, latency_required=True):
         self.expect()
+        assert self.model.timing_doubts == 0, f"{self.name}: a slot start whose lateness depends on cycle timing"
         if status is not None:
-            late = sum(1 for _, flags, _ in self.descriptors if flags & LATE)
-            assert status == status_word(self.model.tag_errors, late, self.model.bypass_slots), f"{self.name}: status"
+            model = self.model
+            assert status == status_word(model.tag_errors, model.late_descriptors, model.bypass_slots), f"{self.name}: status"
             self.access(READ, STATUS, expect=status, mask=0xFFFFFF, trigger=AT_END)
         self.access(READ_LATENCY, PHASOR_LAT, expect=int(latency_required), trigger=AT_END)
         self.write()
@@ -464,9 +529,160 @@ def reset_transfer():
     return run.finish(status=status_word(), latency_required=False)
 
 
+# LOST SLOTS
+
+def lost_dmrs():
+    run = Run("lost_dmrs", 23)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+    firsts = [run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0)) for slot in range(8)]
+
+    # pair index of slot 2's DMRS pair 0 corrupted, so that slot 3 drops its head
+    run.bad_pair(firsts[2], st.re_tag(2, 0, 64))
+
+    # slot number of slot 6's DMRS pair 0 corrupted three ahead, so that the pair drops its own head
+    run.bad_pair(firsts[6], st.re_tag(9, 0, 0))
+    return run.finish(status=status_word(tag_errors=3, late=1))
+
+
+def lost_slot():
+    run = Run("lost_slot", 24)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+    for slot in range(6):
+        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0))
+        if slot == 2:
+            run.cut(first)
+    return run.finish(status=status_word(tag_errors=1, late=1))
+
+
+def lost_late():
+    run = Run("lost_late", 25)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # Slot 3's DMRS pair 0 finds slot 2's descriptor alone in the queue and drops it. Slot 3's own descriptor
+    # comes after that pair, so slot 3 is lost too, and slot 4 starts from the second descriptor.
+    for slot in range(6):
+        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0), late=slot == 3)
+        if slot == 2:
+            run.cut(first)
+    return run.finish(status=status_word(tag_errors=2, late=1))
+
+
+def lost_many():
+    run = Run("lost_many", 26)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # Slot 18 carries the tag of lost slot 2, whose descriptor must be gone by then.
+    for slot in range(21):
+        first = run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot in (0, 10)))
+        if slot == 2:
+            run.cut(first)
+    return run.finish(status=status_word(tag_errors=1, late=1))
+
+
+def lost_reset():
+    run = Run("lost_reset", 27)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # in RESYNC, while the pairs of slot 2 are dropped
+    firsts = [run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0)) for slot in range(3)]
+    run.bad_pair(firsts[2], st.re_tag(2, 0, 64))
+    run.reset(COMPUTE, ON_ITEM, run.item_of(firsts[2], 1, 30))
+    run.access(READ, STATUS, expect=status_word(tag_errors=1), mask=0xFFFFFF, trigger=AFTER_COMPUTE_RESET, index=0)
+
+    # slot 3 lost after the reset, then a reset in slot 4, which started from the second descriptor
+    run.junk(3)
+    run.cut(run.slot(3, "A", st.QAM16, nsym=3, new_block=1))
+    first = run.slot(4, "A", st.QAM16, nsym=3)
+    run.reset(COMPUTE, ON_ITEM, run.item_of(first, 1, 60))
+    run.access(READ, STATUS, expect=status_word(tag_errors=2, late=1), mask=0xFFFFFF, trigger=AFTER_COMPUTE_RESET,
+               index=1)
+
+    run.junk(5)
+    for slot in (5, 6, 7):
+        run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 5))
+    return run.finish(status=status_word(tag_errors=2, late=1))
+
+
+def lost_cut_dmrs():
+    run = Run("lost_cut_dmrs", 28)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+    for slot in range(6):
+        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0))
+        if slot == 2:
+            run.cut(run.item_of(first, 0, 40))
+    return run.finish(status=status_word(tag_errors=1))
+
+
+def lost_cut_data():
+    run = Run("lost_cut_data", 29)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+    for slot in range(6):
+        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0))
+        if slot == 2:
+            run.cut(run.item_of(first, 1, 50))
+    return run.finish(status=status_word(tag_errors=1))
+
+
+def lost_wrong():
+    run = Run("lost_wrong", 30)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # Slot 2's DMRS pair 0 carries slot 3's tag and starts slot 3 on the wrong pair. Slot 3 is then cut by the
+    # next pair and lost with slot 2. The pair waits for slot 3's descriptor, which must be the second by then.
+    firsts = [run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0)) for slot in range(6)]
+    run.bad_pair(firsts[2], st.re_tag(3, 0, 0))
+    run.items[firsts[2]][1] = 3
+    return run.finish(status=status_word(tag_errors=2, late=1))
+
+
+def lost_sixteen():
+    run = Run("lost_sixteen", 31)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # Slot 18 follows slot 2 and carries its tag. The corrupted DMRS pair 0 of slot 2 has a lead of 0 over the
+    # head, so slot 2's descriptor stays and slot 18 is equalized with it, as the four-bit tag allows. Slot 19's
+    # DMRS pair 0 then drops slot 18's own descriptor and starts late from the second.
+    firsts = [run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0)) for slot in (0, 1, 2, 18, 19)]
+    run.bad_pair(firsts[2], st.re_tag(2, 0, 64))
+    run.items[firsts[2]][1] = 3
+    return run.finish(status=status_word(tag_errors=2, late=1))
+
+
+def lost_two():
+    run = Run("lost_two", 32)
+    run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+    for slot in range(2):
+        run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0))
+    run.cut(run.slot(2, "A", st.QAM16, nsym=2))
+    run.cut(run.slot(3, "A", st.QAM16, nsym=2, k0=259))
+
+    # Slot 4's DMRS pair 0 finds the queue full and drops slot 2's descriptor. Slot 4's own descriptor follows
+    # it, so slot 4 is lost, and its next pair, held until that descriptor is the second, drops slot 3's. Slot 5
+    # starts late from the second.
+    first = run.slot(4, "A", st.QAM16, nsym=2)
+    run.items[first][2] = 0
+    run.items[first + 1][2] = LEAD
+    for slot in (5, 6):
+        run.slot(slot, "A", st.QAM16, nsym=2)
+
+    # A whole stray slot three ahead of the head costs slot 7's descriptor alone. Slot 7's pairs, behind the
+    # head then, are dropped and keep the queue.
+    run.slot(7, "A", st.QAM16, nsym=2)
+    seventh = len(run.items) - 3 * PAIRS
+    pairs = run.items[seventh:]
+    del run.items[seventh:]
+    run.stray(10, "A")
+    run.items += pairs
+    for slot in (8, 9):
+        run.slot(slot, "A", st.QAM16, nsym=2)
+    return run.finish(status=status_word(tag_errors=4, late=1))
+
+
 RUNS = {function.__name__: function for function in (
     workload, backpressure, new_block, repetitions, k0_sweep, first_slot, tag_error, register_traffic,
-    reset_compute, reset_register, reset_min_length, reset_transfer)}
+    reset_compute, reset_register, reset_min_length, reset_transfer, lost_dmrs, lost_slot, lost_late, lost_many,
+    lost_reset, lost_cut_dmrs, lost_cut_data, lost_wrong, lost_sixteen,
+    lost_two)}
 
 
 def main():

@@ -10,7 +10,7 @@ from model import gold  # noqa: E402
 from model import stimulus as st  # noqa: E402
 from model.demapper import reciprocal  # noqa: E402
 from model.fixed import rs  # noqa: E402
-from model.ingest import decode_descriptor  # noqa: E402
+from model.ingest import Ingest, decode_descriptor, re_tag  # noqa: E402
 from model.sapodilla_model import SapodillaModel  # noqa: E402
 
 
@@ -149,6 +149,141 @@ def test_weight_saturates_after_27_full_scale_repetitions():
     assert weights[0] == 38345
     assert weights[26] == 27 * 38345
     assert weights[27] == (1 << 20) - 1
+
+
+# RESYNCHRONIZATION FROM RELEASE 1.3
+
+def queued(*slots):
+    ingest = Ingest()
+    for slot in slots:
+        ingest.push(st.pack_descriptor(1, 20, slot, slot % 2, 0, 1, st.QAM16, 3, 1, 63))
+    return ingest
+
+
+def run_pairs(ingest, slot, count):
+    for symbol in range(4):
+        for pair in range(96):
+            if count == 0:
+                return
+            assert ingest.accept(re_tag(slot, symbol, pair))["kind"] in ("dmrs", "data")
+            count -= 1
+
+
+def test_dmrs_pair_of_second_drops_head_and_starts_late():
+    ingest = queued(2, 3)
+    outcome = ingest.accept(re_tag(3, 0, 0))
+    assert (outcome["kind"], outcome["start"], outcome["error"], outcome["late"]) == ("dmrs", True, True, True)
+    assert outcome["descriptor"]["slot"] == 3 and [d["slot"] for d in ingest.queue] == [3]
+    assert ingest.accept(re_tag(3, 0, 1))["kind"] == "dmrs"
+
+
+def test_later_pair_drops_head_once():
+    ingest = queued(2, 3)
+    outcome = ingest.accept(re_tag(3, 1, 5))
+    assert (outcome["kind"], outcome["error"], outcome["dropped"]) == ("drop", True, True)
+    assert [d["slot"] for d in ingest.queue] == [3]
+    outcome = ingest.accept(re_tag(3, 1, 6))
+    assert (outcome["error"], len(ingest.queue)) == (False, 1)
+
+
+def test_leads_beyond_seven_keep_the_queue():
+    ingest = queued(2, 3)
+    for slot in (2, 11, 12, 1, 0):
+        outcome = ingest.accept(re_tag(slot, 2, 9))
+        assert (outcome["kind"], outcome["error"]) == ("drop", False), slot
+    assert [d["slot"] for d in ingest.queue] == [2, 3]
+    outcome = ingest.accept(re_tag(10, 0, 0))
+    assert outcome["error"] and [d["slot"] for d in ingest.queue] == [3]
+
+
+def test_tag_error_between_slots_is_judged_by_the_table():
+    ingest = queued(1, 2)
+    run_pairs(ingest, 1, 4 * 96)
+    ingest.push(st.pack_descriptor(1, 20, 3, 1, 0, 0, st.QAM16, 3, 1, 63))
+    outcome = ingest.accept(re_tag(3, 0, 0))
+    assert (outcome["kind"], outcome["start"], outcome["error"], outcome["late"]) == ("dmrs", True, True, True)
+    assert [d["slot"] for d in ingest.queue] == [3]
+
+
+def test_cut_slot_starts_second_on_its_dmrs_pair():
+    for cut, cut_dmrs in ((250, False), (40, True)):
+        ingest = queued(2, 3)
+        run_pairs(ingest, 2, cut)
+        outcome = ingest.accept(re_tag(3, 0, 0))
+        assert (outcome["kind"], outcome["start"], outcome["error"]) == ("dmrs", True, True)
+        assert (outcome["cut_dmrs"], outcome["late"], outcome["doubt"]) == (cut_dmrs, False, False)
+        assert [d["slot"] for d in ingest.queue] == [3]
+
+
+def test_jump_after_a_drop_needs_the_lead():
+    ingest = queued(2, 3)
+    ingest.accept(re_tag(3, 1, 5))
+    outcome = ingest.accept(re_tag(3, 0, 0))
+    assert (outcome["start"], outcome["late"], outcome["doubt"]) == (True, False, True)
+    ingest = queued(2, 3)
+    ingest.accept(re_tag(3, 1, 5))
+    for pair in range(200):
+        ingest.accept(re_tag(3, 2, pair % 96))
+    outcome = ingest.accept(re_tag(3, 0, 0))
+    assert (outcome["start"], outcome["late"], outcome["doubt"]) == (True, False, False)
+
+
+def test_pairs_ahead_of_the_head_keep_the_queue():
+    ingest = queued(2, 3)
+    for tag in (re_tag(5, 1, 5), re_tag(5, 0, 64), re_tag(9, 3, 0), re_tag(2, 1, 0)):
+        outcome = ingest.accept(tag)
+        assert (outcome["kind"], outcome["error"]) == ("drop", False), hex(tag)
+    assert [d["slot"] for d in ingest.queue] == [2, 3]
+    outcome = ingest.accept(re_tag(5, 0, 0))
+    assert (outcome["kind"], outcome["error"], outcome["dropped"]) == ("drop", True, True)
+    assert [d["slot"] for d in ingest.queue] == [3]
+
+
+def test_dmrs_pair_zero_ahead_of_the_second_drops_the_head():
+    ingest = queued(2, 12)
+    for tag in (re_tag(11, 0, 0), re_tag(10, 0, 0), re_tag(14, 1, 0)):
+        assert not ingest.accept(tag)["error"], hex(tag)
+    outcome = ingest.accept(re_tag(14, 0, 0))
+    assert (outcome["error"], outcome["dropped"]) == (True, True)
+    assert [d["slot"] for d in ingest.queue] == [12]
+
+
+def test_head_tag_starts_the_head_even_sixteen_later():
+    ingest = queued(2, 18)
+    assert ingest.accept(re_tag(2, 0, 64))["error"] is False
+    outcome = ingest.accept(re_tag(2, 0, 0))
+    assert (outcome["kind"], outcome["start"], outcome["error"]) == ("dmrs", True, False)
+    assert outcome["descriptor"]["slot"] == 2 and [d["slot"] for d in ingest.queue] == [2, 18]
+
+
+def test_stray_slot_costs_the_head_alone():
+    ingest = queued(2, 3)
+    errors = 0
+    for symbol in range(3):
+        for pair in range(96):
+            errors += ingest.accept(re_tag(5, symbol, pair))["error"]
+            if len(ingest.queue) == 1:
+                ingest.push(st.pack_descriptor(1, 20, 4, 0, 0, 1, st.QAM16, 3, 1, 63))
+    assert errors == 1 and [d["slot"] for d in ingest.queue] == [3, 4]
+    outcome = ingest.accept(re_tag(3, 0, 0))
+    assert (outcome["start"], outcome["error"]) == (True, False)
+
+
+def test_drop_counts_once_and_combines_afresh():
+    rng = np.random.default_rng(11)
+    channels = [st.Channel(rng, snr_db=30.0), st.Channel(rng, snr_db=30.0)]
+    points = st.random_block(rng, st.QAM16)[1]
+    model = SapodillaModel()
+    run_slots(model, rng, channels, [(0, 1), (1, 0)], points)
+    for slot in (2, 3):
+        c_init = st.c_init_of(slot, 1, 100 + slot % 2)
+        model.push_descriptor(st.pack_descriptor(c_init, 20, slot, slot % 2, 0, 0, st.QAM64, 12, 1, 63))
+    model.combiner.rv = 0
+    dmrs, data = st.slot_grid(rng, channels[1], 3, st.c_init_of(3, 1, 101), 20, 1, points, 12)
+    for tag, lane0, lane1 in st.slot_pairs(3, dmrs, data):
+        model.accept(tag, lane0, lane1)
+    assert (model.tag_errors, model.late_descriptors, model.bypass_slots) == (1, 1, 0)
+    assert model.combiner.mask == (1 << 12) - 1 and not model.ingest.queue
 
 
 def main():

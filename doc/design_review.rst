@@ -142,7 +142,13 @@ and on the RTL, where it passes.
        slots.
      - Each ready and ``llr_valid`` is its flop ANDed with the raw reset, and that path is bounded with
        ``set_max_delay`` and a reason. With S3, a lost descriptor drops only its own slot.
-     - bench ``reset_transfer`` (each reset in each cycle relative to valid and ready)
+     - bench ``reset_transfer`` with 200 resets. 112 compute resets fall at 56 ``clk`` offsets into a
+       ``GAIN_INIT`` write and an ``ID`` read, before the first slot. 44 register-port resets and 44
+       resets of both, each of minimum length, fall at 22 offsets into an ``RF_PHASOR`` write and read,
+       which meets every ``reg_clk`` edge from the rise of ``cfg_req`` to the fall of ``cfg_ack`` at
+       phases spread over the ``clk`` period. 14 of the register-port and 14 of the combined resets
+       meet RE pairs, LLRs or a queued descriptor in flight. Each access after a reset reads back the
+       cut write or the reset values, and every LLR is checked.
    * - L5
      - medium
      - With ``llr_ready`` low for 4 cycles at the FIFO head the latency read 21 and queued pairs about
@@ -398,6 +404,6 @@ and on the RTL, where it passes.
      - Two slots, each counted once, as the specification states.
      - no run
 
-The register file's write-through on all four read ports and the rule that W1 wins over W0, which the
+The register file's write-through on all three read ports and the rule that W1 wins over W0, which the
 tracker and the register port rely on, are proved by k-induction with SymbiYosys (smtbmc and z3) in
 ``tests/formal``.

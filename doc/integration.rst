@@ -78,8 +78,9 @@ During operation each reset can be applied alone:
 - A register-port reset returns the configuration to its reset values and clears the status. The
   datapath keeps running. The host must repeat the register programming afterwards.
 
-The front end must apply a compute reset if it has sent a slot out of line with its descriptors (see
-Resynchronization in the interface specification).
+Up to release 1.2 the front end must apply a compute reset if it has sent a slot out of line with its
+descriptors, and from release 1.3 only in the cases listed under Resynchronization in the interface
+specification.
 
 
 Pins and budgets
@@ -412,13 +413,13 @@ Known limits
 - The hold margin at the fast corner is thin (see the runs record).
 - The SPEF is at the kit's single, nominal RC corner and stands for both the SS and the FF corner (see
   Parasitics below).
-- A descriptor must be accepted at least 200 cycles before its slot's DMRS pair 0. A later one stalls
-  ``re_ready`` at DMRS pair 0 and is counted in ``STATUS``. With slots of one data symbol (192
-  cycles) the two-entry queue cannot take the next descriptor that early, so a short stall is
-  expected there.
-- ``llr_ready`` low stops the input. The block accepts a pair only while fewer than 18 pairs are
-  accepted and not yet transferred, so under backpressure ``re_ready`` drops and the RE-to-LLR latency,
-  counted without output stall cycles, stays within 20 cycles.
+- A descriptor must be accepted at least 200 cycles before its slot's DMRS pair 0. A later one can
+  stall ``re_ready`` at DMRS pair 0, and a slot that waits there is counted in ``STATUS``. With slots
+  of one data symbol (192 cycles) the two-entry queue cannot take the next descriptor that early, so
+  a short stall is expected there.
+- ``llr_ready`` low stops the input. At most 20 pairs are accepted and not yet transferred, so under
+  backpressure ``re_ready`` drops and the RE-to-LLR latency, counted without output stall cycles,
+  stays within 20 cycles.
 - Up to release 1.2, after a slot sent out of line with its descriptors, the block can drop the
   following slots until their tag repeats 16 slots later and then use a stale descriptor. The front
   end must apply a compute reset in that case. From release 1.3 the block drops the lost slot's

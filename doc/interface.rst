@@ -332,9 +332,12 @@ Front end obligations
   descriptor's slot number in its tags.
 
 Between slots, a late descriptor costs time and nothing else. ``re_ready`` is held low at DMRS pair 0
-until the sequence is in place, and ``STATUS.late_descriptors`` counts the slot once. Note that with slots of
-one data symbol (192 cycles) the two-entry queue cannot take the next descriptor 200 cycles ahead, so
-a short stall at DMRS pair 0 is expected there.
+until the sequence is in place, and ``STATUS.late_descriptors`` counts the slot once. A slot counts as
+late when its DMRS pair 0 is offered, with its descriptor in the queue, before its DMRS sequence is in
+place. A pair offered while the queue is empty therefore counts only if it is still offered once its
+descriptor has entered the queue. A descriptor accepted less than 200 cycles ahead whose jump is done
+in time is not counted. Note that with slots of one data symbol (192 cycles) the two-entry queue
+cannot take the next descriptor 200 cycles ahead, so a short stall at DMRS pair 0 is expected there.
 
 
 RE bus
@@ -405,6 +408,8 @@ is a tag error of this kind. On a tag error:
 - the pair is dropped and ``STATUS.tag_errors`` increments,
 - a slot in progress is abandoned and its descriptor leaves the queue (a head that had not started
   stays, unless from release 1.3 the pair drops it as under Resynchronization),
+- a slot abandoned after its DMRS symbol stays the last slot of its source for the tracker, and one
+  abandoned inside its DMRS symbol leaves the source's next slot a first slot,
 - the combine starts afresh, so the next slot combines from zero,
 - the block enters resynchronization.
 
@@ -494,6 +499,9 @@ These cases still lose a slot or need a compute reset:
 - A DMRS pair 0 whose tag is corrupted to the second's tag starts that slot on the wrong pair. The
   next pair is then a tag error, and the second's slot is lost too.
 - A descriptor accepted at the same edge as its slot's DMRS pair 0, or after it, loses that slot.
+- Two lost slots in a row leave both descriptors in the queue, and ``desc_ready`` stays low until a
+  pair of a later slot drops the head. That slot is lost as well unless the front end applies a
+  compute reset first.
 - Where consecutive slots are 8 or more numbers apart, modulo 16, a lost slot's descriptor can stay
   at the head. A slot exactly 16 numbers (or a multiple) after a lost one carries the lost slot's tag
   and is equalized with the lost slot's descriptor, because the tag holds only four bits of the slot
@@ -564,7 +572,8 @@ Combining
 
 - The combine starts afresh with a slot whose ``new_block`` is 1, and after a compute reset or a tag
   error. Its redundancy version becomes the one being combined.
-- A later slot with another redundancy version is a bypass slot. ``STATUS.bypass_slots`` counts it.
+- A later slot with another redundancy version is a bypass slot. ``STATUS.bypass_slots`` counts it at
+  its first data pair, so a slot abandoned in its DMRS symbol is not counted.
 - A data symbol that no earlier slot of the block has written starts from zero, so a repetition with
   more data symbols than the first slot is correct.
 - At least 16 repetitions are combined without saturation, whatever the input. With full-scale
@@ -660,7 +669,8 @@ and ignore writes. Writes to read-only registers are ignored.
   Resynchronization). A pair that is a tag error and drops a descriptor counts once.
 - ``PHASOR_LAT`` keeps the largest phasor latency since its last clear. A write of any data clears it.
 - A write to ``RF_PHASOR(e)`` writes entry e with phasor I and Q from ``cfg_wdata[11:0]`` and
-  ``cfg_wdata[23:12]`` and the gain from ``RF_GAIN``.
+  ``cfg_wdata[23:12]`` and the gain from ``RF_GAIN``. The entry keeps them until the tracker's next
+  write of entry e, which writes the tracker's own phasor and gain.
 - A read of ``RF_PHASOR(e)`` returns the phasor of entry e and copies the gain of entry e, read in the
   same cycle, into ``RF_GAIN_READ``.
 - Entry e belongs to source s and subband b (24 subcarriers) with e = s x SBG + b, where SBG, the
@@ -673,10 +683,13 @@ and ignore writes. Writes to read-only registers are ignored.
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The tracker takes ``GAIN_INIT`` and ``LOOP`` once per slot, when the slot's DMRS pair 0 is accepted.
-A write applies to every slot whose DMRS pair 0 is accepted after ``cfg_ack`` rises, and to none
-whose DMRS pair 0 was accepted before ``cfg_req`` rose. For a slot that starts in between, the order
-is free. ``RF_GAIN`` applies to the next write of ``RF_PHASOR``.
+The tracker takes ``GAIN_INIT`` and ``LOOP`` once per slot, in the cycle after the slot's DMRS pair 0
+is accepted, also when that pair then waits inside the block for its DMRS sequence (see
+Resynchronization). It uses these values for the whole slot. A write applies to every slot whose
+DMRS pair 0 is accepted after ``cfg_ack`` rises. It reaches the configuration registers no earlier
+than the third ``clk`` edge after ``cfg_req`` rises, so it never applies to a slot whose DMRS pair 0
+was accepted before ``cfg_req`` rose. For a slot accepted in between, the order is free.
+``RF_GAIN`` applies to the next write of ``RF_PHASOR``.
 
 
 Where requests meet
@@ -694,8 +707,9 @@ Where requests meet
      - The read returns the new data. This holds for the register port's read and for the lanes.
    * - The register port writes an entry of the source whose slot is streaming
      - The lanes use the written value from the cycle of the write. The tracker overwrites the
-       entry at the next data symbol of that subband, or at the source's next slot. Which lane reads
-       see the written value is free.
+       entry, phasor and gain, at the next data symbol of that subband, or at the source's next slot.
+       Both lanes switch from the old to the written value at one pair, which is free, and keep it
+       until the tracker overwrites the entry.
    * - The register port reads entries while the tracker writes them
      - Each read returns the entry as it is in the cycle of the read. Phasor and gain of one read come
        from the same cycle.

@@ -66,7 +66,7 @@ Units
      - 2 x 7,000
    * - register file
      - ``eq_phasor_regfile``
-     - 2 x SBG entries of 36 bits, four read and two write ports, write-through
+     - 2 x SBG entries of 36 bits, three read and two write ports, write-through
      - 6,000
    * - tracker
      - ``eq_tracker``, ``eq_cordic``
@@ -234,7 +234,14 @@ positions a cycle and then by 2 for the remainder. A jump takes 51 cycles at ``k
 cycles (see Descriptor in the interface specification). The jump of the next slot runs while the
 current slot's data symbols stream in. Until it is done, the ingest holds ``re_ready`` low at DMRS
 pair 0. In resynchronization a matching DMRS pair 0 can be accepted earlier, and it then waits in the
-port registers with ``re_ready`` low. Either way the slot is counted as late and nothing is lost.
+port registers with ``re_ready`` low. Nothing is lost either way. The ingest counts a slot in
+``late_descriptors`` when, before its jump is done:
+
+- between slots, its own DMRS pair 0 (the head's expected tag, with the head valid) is offered. A
+  pair offered while the queue is empty is counted once its descriptor has entered the queue, if the
+  pair is still offered then.
+- its DMRS pair 0 is accepted and waits in the port registers, in resynchronization or when the slot
+  starts from the second descriptor.
 
 For each antenna a, the descrambled pilot, the LS estimate and the smoothed estimate of pair m are::
 
@@ -276,12 +283,13 @@ Tracker
 The tracker keeps, per source s, ``ref_valid``, ``ref_slot`` (8 bits), ``ref_k0`` (9 bits),
 ``ref_start`` (4 bits) and ``loop_init``. Per source and subband it keeps the previous slot's sums R
 (4 x 17 bits), the phase step ``est`` and the loop integrator ``integ`` (16-bit signed each, in units
-of 2^-20 of a full turn), and the filtered noise ``nf`` (16-bit unsigned). Angles are 16-bit binary
-angles, with a full turn of 2^16.
+of 2^-20 of a full turn), the filtered noise ``nf`` (16-bit unsigned) and the gain of the tracker's
+last phasor write to the entry (12 bits). Angles are 16-bit binary angles, with a full turn of 2^16.
 
 A slot of source s is a first slot when any of these holds:
 
-- ``ref_valid[s]`` is 0 (after a compute reset),
+- ``ref_valid[s]`` is 0 (after a compute reset, or after a slot of s was abandoned inside its DMRS
+  symbol),
 - ``slot - ref_slot[s]`` is not 2 modulo 256,
 - ``k0`` differs from ``ref_k0[s]``,
 - ``start_symbol`` differs from ``ref_start[s]``.
@@ -322,9 +330,9 @@ The shifts are arithmetic and do not round. The noise filter and the gain follow
     gain = inv(nf) = init_gain          if nf = 0
                    = min(4095, f(nf))    otherwise, f(nf) ~ 2^16 / nf
 
-``f`` is defined by the linear mode of the reference model's CORDIC, bit for bit. R then takes
-``S_b``, and ``loop_init[s]`` is cleared after the slot. The gain is the inverse noise power, so the
-combine is maximum-ratio across slots, and the weight carries the combined SNR into the LLR scale.
+``f`` is the linear mode of the CORDIC (see CORDIC below). R then takes ``S_b``, and
+``loop_init[s]`` is cleared after the slot. The gain is the inverse noise power, so the combine is
+maximum-ratio across slots, and the weight carries the combined SNR into the LLR scale.
 
 The phasor of data symbol d (1 to ``nsym``) corrects the drift since the DMRS::
 
@@ -335,10 +343,17 @@ The register-file entry ``e = s SBG + b`` holds ``pI`` [11:0], ``pQ`` [23:12] an
 The entries of data symbol 1 for all subbands are written within the phasor latency limit. Entry
 (s, b) for symbol d+1 is written after the lanes' last read of subband b in symbol d and before their
 first read of subband b in symbol d+1. We plan to write it when the ingest passes the first pair of
-subband b+1 of symbol d, and the last subband's entry with pair 0 of symbol d+1. The tracker also
-measures the phasor latency of each slot for ``PHASOR_LAT``.
+subband b+1 of symbol d, and the last subband's entry with pair 0 of symbol d+1. These rewrites take
+the gain from the tracker's own copy and never read the register file. A register-port write of an
+entry (``RF_PHASOR`` with ``RF_GAIN``) therefore holds only until the tracker's next write of that
+entry. The tracker also measures the phasor latency of each slot for ``PHASOR_LAT``.
 
-``init_gain`` and the three shifts are taken once per slot, when the slot's DMRS pair 0 is accepted.
+The tracker copies ``init_gain`` and the three shifts into registers of its own in the cycle after
+the slot's DMRS pair 0 is accepted (``slot_config_take``), also when the ingest holds the slot start
+for its jump, and uses the copies for the whole slot. A register-port write reaches the
+configuration registers no earlier than the third ``clk`` edge after ``cfg_req`` rises, so a write
+whose request rose after the acceptance never applies to that slot. After a register-port reset
+alone, the reset configuration applies from the next slot.
 
 CORDIC
 ~~~~~~
@@ -347,11 +362,46 @@ One pipelined CORDIC serves the tracker in three modes: vectoring for the correl
 for the phasors and linear for the inverse noise. It runs 14 iterations in 9 stages and takes one
 operation per cycle, with 10 cycles from input to output. The first 4 stages have one iteration each.
 Each of the other 5 has two iterations and one carry-propagate add, because the two directions of the
-second iteration are summed while the sign of the first is found. Internally x and y are 20 bits and
-z is 18 bits, with a full turn of 2^18. The reference model fixes these widths, the pre-rotation, the
-gain compensation, the arctangent table and the linear steps, and the RTL is bit-exact against it.
-Vectoring returns the binary angle of (x, y) in any quadrant. Rotation is scaled so that angle 0
-gives (2047, 0), saturated to Q1.11.
+second iteration are summed while the sign of the first is found.
+
+Internally x and y are 20-bit and z is 18-bit signed values. In vectoring and rotation z is an angle
+with a full turn of 2^18. Each mode sets a start value of (x, y, z), runs iterations 0 to 13 and
+narrows the result from the values after iteration 13. Iteration i is::
+
+    d = +1 if y < 0 (vectoring, linear) or z >= 0 (rotation), else d = -1
+    x' = x - d (y >> i)                 (linear: x' = x)
+    y' = y + d (x >> i)
+    z' = z - d a(i)
+    a(i) = round(2^18 atan(2^-i) / 2 pi)        vectoring and rotation (32768 down to 5)
+    a(i) = 2^(16 - i)                           linear
+
+After each iteration x' and y' are wrapped to 20 bits and z' to 18 bits (two's complement).
+
+Vectoring, ``theta = cordic_vector(x0, y0)`` for 16-bit signed x0 and y0, returns the binary angle of
+(x0, y0) in any quadrant. A vector in the left half-plane is first turned by a half turn, and its bits
+are inverted instead of negated to keep an adder out of the first stage::
+
+    x0 >= 0:   (x, y, z) = (4 x0, 4 y0, 0)
+    x0 < 0:    (x, y, z) = (-4 x0 - 1, -4 y0 - 1, -2^17)
+    theta = (z + 2) >> 2                wrapped to 16 bits
+
+Rotation, ``(pI, pQ) = cordic_rotate(phi)`` for a 16-bit binary angle phi (signed), starts from the
+inverse of the CORDIC gain K. An angle in the left half-plane, where bits 15 and 14 differ, is turned
+by a half turn, and the start is negated::
+
+    K = product over i = 0..13 of sqrt(1 + 2^-2i)  (about 1.6468)
+    c = round(2^17 / K) = 79594
+    phi[15] = phi[14]:   (x, y, z) = (c, 0, 4 phi)
+    otherwise:           (x, y, z) = (-c, 0, 4 phi2)      phi2 = phi xor 0x8000, as 16-bit signed
+    pI = rs(x, 6, 12)        pQ = rs(y, 6, 12)
+
+So angle 0 gives (2047, 0). Linear, ``f(nf)`` for a nonzero filtered noise, divides by the noise
+after normalizing it to a 16-bit mantissa::
+
+    e = floor(log2 nf)                  (0 to 15)
+    mant = nf << (15 - e)               (2^15 to 2^16 - 1)
+    (x, y, z) = (8 mant, 2^18, 0)
+    f(nf) = rs(z, e, 18)                (about 2^16 / nf)
 
 Per slot and subband the tracker issues one vectoring, one linear and 12 rotations. At SBG 8 a
 subband finishes every 12 cycles of the DMRS symbol and needs three issues, and during a data symbol
@@ -418,7 +468,7 @@ For each RE of the lane, with weight ``w`` and numerator ``num``::
     w = 0:  all LLRs are 0
     e = floor(log2 w)                                     (0 to 19)
     mant = w << (11 - e)   if e <= 11,   w >> (e - 11)   otherwise  (truncating, 2048 to 4095)
-    r = floor(2^23 / mant)                                (13 bits, 2049 to 4096)
+    r = floor(2^23 / mant)                                (13 bits, 2048 to 4096)
     xhat = rs(num x r, e, 12)                             (per component, Q2.10, 1.0 = 1024)
 
 The metrics follow the Gray mapping of 3GPP TS 38.211, section 5.1, with ``xI`` and ``xQ`` the two
@@ -469,9 +519,6 @@ lanes, next to the tracker's corner.
    * - R1
      - lane 1
      - as R0
-   * - R2
-     - tracker
-     - combinational with write-through
    * - R3
      - register port
      - combinational with write-through
@@ -483,7 +530,8 @@ lanes, next to the tracker's corner.
      - one entry per cycle, wins over W0 on the same entry
 
 A read of an entry written in the same cycle returns the new data. Each entry has a clock gate,
-enabled by a W0 or W1 hit.
+enabled by a W0 or W1 hit. The tracker reads nothing from the register file, because it keeps its own
+copy of each entry's gain.
 
 
 Register port
@@ -494,7 +542,7 @@ edge at which it first sees ``cfg_req`` high with ``cfg_ack`` low, and then rais
 flop. Only that flop crosses into ``clk``, through a two-flop synchronizer. The captured fields cross
 as held data, qualified by the synchronized request, so an access cannot be performed before its
 data has arrived. No ``clk`` flop takes a held field but under the access itself (a clock gate or an
-enable that follows the synchronized request): the register file's fourth read port decodes its index
+enable that follows the synchronized request): the register file's read port R3 decodes its index
 from the held address without a register, so that no flop samples the address while it changes. The
 access is done once in ``clk``, and a ``clk``-side acknowledge flop crosses back
 through two flops into ``reg_clk``, where ``cfg_rdata`` is captured as held data and ``cfg_ack``
@@ -684,8 +732,8 @@ Floorplan
   buffers per SRAM input. The row is about 106 um wide and 84 um high.
 - The two estimate SRAMs stand upright at the south edge under the lanes, as a mirrored pair with
   their pins facing a shared channel below the register file.
-- The register file is expected between the two lanes, since its four read ports fan out to both
-  lanes and the tracker. The global placer finds that place from the connections. Placement regions
+- The register file is expected between the two lanes, since its read ports R0 and R1 feed one lane
+  each. The global placer finds that place from the connections. Placement regions
   that held the lanes' and the register file's registers there were tried and left out, because the
   repair and hold buffers of those registers, which join no region, crowded the regions' edges and
   global routing did not converge.

@@ -514,6 +514,8 @@ def reset_min_length():
 def reset_transfer():
     run = Run("reset_transfer", 21)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # COMPUTE RESET
     # Each access waits until the reset of the previous one is over, so that every reset finds its access.
     for offset in range(56):
         value = 0x200 + offset
@@ -523,10 +525,111 @@ def reset_transfer():
         read = run.access(READ, ID, expect=ID_VALUE, trigger=AFTER_CYCLES, index=80)
         run.reset(COMPUTE, ON_ACCESS, read, offset=offset, phase_ps=850 - 9 * offset)
     run.access(WRITE, GAIN_INIT, GAIN_RESET)
-    run.junk(0)
-    for slot in range(3):
-        run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0))
-    return run.finish(status=status_word(), latency_required=False)
+
+    # REGISTER-PORT RESET AND BOTH RESETS
+    # Offsets 0 to 21 put one fall of reg_rst_n in each clk period from the rise of cfg_req to the fall of
+    # cfg_ack, so every reg_clk edge of the access is the first to see the reset at one point or more.
+    reset_value = {GAIN_INIT: GAIN_RESET, LOOP: LOOP_RESET, RF_GAIN: 0, STATUS: 0, PHASOR_LAT: 0}
+    releases = 0
+    points = 0
+    pairs = 0
+
+    def cut(kind, access, offset):
+        nonlocal releases, points
+        run.reset(kind, ON_ACCESS, access, offset=offset, phase_ps=60 + 383 * points % 940, clk_cycles=8,
+                  reg_cycles=4)
+        points += 1
+        releases += 1
+        return releases - 1
+
+    # The two values of the entry differ in every bit, and its gain is never 0, so that a read of the entry
+    # leaves RF_GAIN_READ nonzero for the reset to clear.
+    def cut_write(kind, offset, entry, check, trigger=AFTER_PREVIOUS, index=0):
+        nonlocal pairs
+        pairs += 1
+        old = (0x1C3 + 0x2A9 * pairs) & 0xFFF | ((0xE58 - 0x13B * pairs) & 0xFFF) << 12
+        address = RF_PHASOR + 4 * entry
+        if check == GAIN_INIT:
+            run.access(WRITE, GAIN_INIT, 0x300 + 4 * pairs, trigger=trigger, index=index)
+            trigger = AFTER_PREVIOUS
+        if check == LOOP:
+            run.access(WRITE, LOOP, 0x563 + 0x10 * pairs, trigger=trigger, index=index)
+            trigger = AFTER_PREVIOUS
+        run.access(WRITE, RF_GAIN, 1 + (0xA0 + 0x35 * pairs) % 0xFFE, trigger=trigger, index=index)
+        run.access(WRITE, address, old)
+        release = cut(kind, run.access(WRITE, address, old ^ 0xFFFFFF), offset)
+        run.access(READ_EITHER, address, expect=old ^ 0xFFFFFF, alt=old, mask=0xFFFFFF,
+                   trigger=AFTER_REGISTER_RESET, index=release)
+        run.access(READ, check, expect=reset_value[check])
+        return address, old
+
+    def cut_read(kind, offset, written, trigger=AFTER_PREVIOUS, index=0):
+        address, old = written
+        access = run.access(READ_EITHER, address, expect=old ^ 0xFFFFFF, alt=old, mask=0xFFFFFF, trigger=trigger,
+                            index=index)
+        run.access(READ, RF_GAIN_READ, expect=0, trigger=AFTER_REGISTER_RESET, index=cut(kind, access, offset))
+
+    quiet = [offset for offset in range(22) if offset % 3 != 1]
+    busy = [offset for offset in range(22) if offset % 3 == 1]
+    settings = (GAIN_INIT, LOOP, RF_GAIN)
+
+    # without traffic
+    for kind in (REGISTER, BOTH):
+        for number, offset in enumerate(quiet):
+            written = cut_write(kind, offset, (5 * number + kind) % (2 * SBG), settings[number % 3])
+            cut_read(kind, offset, written)
+
+    # register-port reset in four slots, the second a bypass slot
+    # Each point writes an entry of the other source, which no lane reads before the tracker rewrites it. The
+    # point in the last data symbol of the second slot writes an entry of that slot's own source whose subband
+    # has passed, and the fourth descriptor is taken while reg_rst_n is low.
+    slot = 0
+    run.junk(slot)
+    firsts = []
+    for number in range(4):
+        firsts.append(run.slot(slot, "A", st.QAM16, nsym=12, rv=2 if number == 1 else 0,
+                               new_block=int(number == 0)))
+        slot += 1
+    plan = [(0, 1, 60, PHASOR_LAT), (0, 6, 60, RF_GAIN), (1, 1, 60, STATUS), (1, 12, 20, RF_GAIN),
+            (2, 1, 60, PHASOR_LAT), (2, 6, 60, RF_GAIN), (3, 1, 60, PHASOR_LAT)]
+    for offset, (number, symbol, pair, check) in zip(busy, plan):
+        source = number % 2
+        entry = source * SBG if symbol == 12 else (1 - source) * SBG + offset % SBG
+        start = run.item_of(firsts[number], symbol, pair)
+        cut_read(REGISTER, offset, cut_write(REGISTER, offset, entry, check, trigger=AT_ITEM, index=start))
+
+    # both resets, each in a segment of its own
+    # The write is cut in a data symbol. The read is cut while the next segment's descriptor waits for its lead
+    # or in its DMRS symbol.
+    first = firsts[3]
+    for number, offset in enumerate(busy):
+        source = (number + 1) % 2
+        entry = (1 - source) * SBG + 3 * number % SBG
+        start = run.item_of(first, 6 if number == 0 else 1, 50)
+        written = cut_write(BOTH, offset, entry, (RF_GAIN, PHASOR_LAT)[number % 2], trigger=AT_ITEM, index=start)
+        run.junk(slot)
+        waiting = run.slot(slot, "A", st.QAM16, nsym=1, new_block=1, source=source)
+        slot += 1
+        if number % 2:
+            cut_read(BOTH, offset, written, trigger=AT_ITEM, index=run.item_of(waiting, 0, 40))
+        else:
+            cut_read(BOTH, offset, written)
+        if number < len(busy) - 1:
+            run.junk(slot)
+            first = run.slot(slot, "A", st.QAM16, nsym=2, new_block=1, source=1 - source)
+            slot += 1
+
+    # traffic after the last reset
+    # The register-port reset cleared the bypass slot from STATUS.
+    run.junk(slot)
+    for number in range(3):
+        run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(number == 0))
+        slot += 1
+    run.access(READ, STATUS, expect=0, mask=0xFFFFFF, trigger=AT_END)
+    run.finish(latency_required=True)
+    model = run.model
+    assert (model.tag_errors, model.late_descriptors, model.bypass_slots) == (0, 0, 1), f"{run.name}: status"
+    return run
 
 
 # LOST SLOTS

@@ -6,7 +6,6 @@ module regfile_formal #(
   input logic                          rst,
   input logic [$clog2(2 * SBG)-1:0]    r0_index,
   input logic [$clog2(2 * SBG)-1:0]    r1_index,
-  input logic [$clog2(2 * SBG)-1:0]    r2_index,
   input logic [$clog2(2 * SBG)-1:0]    r3_index,
   input logic                          w0_enable,
   input logic [$clog2(2 * SBG)-1:0]    w0_index,
@@ -20,12 +19,11 @@ module regfile_formal #(
 
   logic [35:0] r0_data;
   logic [35:0] r1_data;
-  logic [35:0] r2_data;
   logic [35:0] r3_data;
 
   eq_phasor_regfile #(.SBG(SBG)) dut (
     .clk, .rst, .scan_en(1'b0),
-    .r0_index, .r0_data, .r1_index, .r1_data, .r2_index, .r2_data, .r3_index, .r3_data,
+    .r0_index, .r0_data, .r1_index, .r1_data, .r3_index, .r3_data,
     .w0_enable, .w0_index, .w0_data, .w1_enable, .w1_index, .w1_data
   );
 
@@ -59,7 +57,6 @@ module regfile_formal #(
     assume (probe < 2 * SBG);
     if (expected_valid && r0_index == probe) assert (r0_data == expected);
     if (expected_valid && r1_index == probe) assert (r1_data == expected);
-    if (expected_valid && r2_index == probe) assert (r2_data == expected);
     if (expected_valid && r3_index == probe) assert (r3_data == expected);
     if (shadow_valid) assert (dut.entry[probe] == shadow);
   end

@@ -25,6 +25,7 @@ module ingest_tb;
   logic [47:0] dmrs_data;
   logic        dmrs_last;
   logic        slot_dmrs_start;
+  logic        slot_config_take;
   logic        dmrs_source;
   logic [7:0]  dmrs_slot;
   logic [8:0]  dmrs_k0;
@@ -47,7 +48,29 @@ module ingest_tb;
   logic        tag_error;
   logic        late_descriptor;
 
+  // RESYNCHRONIZATION
+  logic        re_transfer;
+  logic        started;
+  logic        head_valid;
+  logic        second_valid;
+  logic        second_issued;
+  logic [3:0]  head_slot_low;
+  logic [3:0]  second_slot_low;
+  logic        pop;
+  logic        early_start;
+  logic        tag_error_now;
+  logic        late_now;
+  logic        done_now;
+  logic [6:0]  pair;
+  logic        queue_pop;
+  logic        hold_start;
+  logic        error_event;
+  logic        late_event;
+  logic        done_masked;
+  logic [6:0]  port_pair;
+
   eq_ingest #(.SUBBANDS(`SUBBANDS)) dut (.*, .scan_en(1'b0));
+  eq_resync resync (.*);
 
   logic re_ready;
   logic desc_ready;
@@ -65,8 +88,11 @@ module ingest_tb;
       jump_busy <= 1'b0;
       jump_done <= 1'b0;
     end else if (jump_start) begin
-      if (jump_busy || (jump_done && !slot_dmrs_start)) begin
+      // From release 1.3 a dropped head leaves its jump done, so a jump then is logged for the harness to judge.
+      if (jump_busy) begin
         jump_faults++;
+      end else if (jump_done && !slot_dmrs_start) begin
+        $fwrite(log_file, "J %0d\n", cycle);
       end
       jump_busy <= 1'b1;
       jump_count <= `JUMP_CYCLES;
@@ -150,13 +176,14 @@ module ingest_tb;
     while (!$feof(control_file)) begin
       @(posedge clk);
       #1;
-      if (dmrs_valid || data_valid || slot_dmrs_start || slot_data_start || tag_error || late_descriptor || jump_start) begin
-        $fwrite(log_file, "O %0d %0d %0d %h %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h %h %0d %h %0d %0d %0d %0d %0d %0d %0d %0d %h %0d %0d %0d %0d %0d %0d %0d %0d\n",
+      if (dmrs_valid || data_valid || slot_dmrs_start || slot_config_take || slot_data_start || tag_error || late_descriptor ||
+          jump_start) begin
+        $fwrite(log_file, "O %0d %0d %0d %h %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h %h %0d %h %0d %0d %0d %0d %0d %0d %0d %0d %h %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
                 cycle, dmrs_valid, dmrs_pair, dmrs_data, dmrs_last, slot_dmrs_start, dmrs_source, dmrs_slot, dmrs_k0,
                 dmrs_start_symbol, dmrs_nsym, data_valid, data_symbol, data_pair, data_lane0, data_lane1, data_entry,
                 data_tag, data_accept, slot_data_start, ctx_source, ctx_rv, ctx_new_block, ctx_modulation,
                 ctx_llr_scale, jump_start, jump_c_init, jump_k0, tag_error, late_descriptor, dmrs_valid, dmrs_last,
-                data_valid, data_accept, slot_dmrs_start);
+                data_valid, data_accept, slot_dmrs_start, slot_config_take);
       end
       fields = $fscanf(control_file, "%d %d\n", credit_bit, reset_bit);
       credit_ok = credit_bit;

@@ -27,6 +27,7 @@ module reset_tb;
   logic [47:0] dmrs_data;
   logic        dmrs_last;
   logic        slot_dmrs_start;
+  logic        slot_config_take;
   logic        dmrs_source;
   logic [7:0]  dmrs_slot;
   logic [8:0]  dmrs_k0;
@@ -49,7 +50,29 @@ module reset_tb;
   logic        tag_error;
   logic        late_descriptor;
 
+  // RESYNCHRONIZATION
+  logic        re_transfer;
+  logic        started;
+  logic        head_valid;
+  logic        second_valid;
+  logic        second_issued;
+  logic [3:0]  head_slot_low;
+  logic [3:0]  second_slot_low;
+  logic        pop;
+  logic        early_start;
+  logic        tag_error_now;
+  logic        late_now;
+  logic        done_now;
+  logic [6:0]  pair;
+  logic        queue_pop;
+  logic        hold_start;
+  logic        error_event;
+  logic        late_event;
+  logic        done_masked;
+  logic [6:0]  port_pair;
+
   eq_ingest dut (.*, .scan_en(1'b0));
+  eq_resync resync (.*);
 
   // DESCRIPTORS
   function automatic logic [67:0] descriptor(input logic [30:0] c_init, input logic [8:0] k0, input logic [7:0] slot,
@@ -99,8 +122,8 @@ module reset_tb;
   // Every gated register loads while rst is high, so two reset edges with the inputs at zero clear the
   // jump request, slot and port fields. The slot context has no gate and is not checked.
   task automatic check_cleared(input int cycle);
-    if ({jump_start, jump_c_init, jump_k0, dmrs_valid, dmrs_pair, dmrs_data, dmrs_last, slot_dmrs_start, dmrs_source,
-         dmrs_slot, dmrs_k0, dmrs_start_symbol, dmrs_nsym, data_valid, data_symbol, data_pair, data_lane0, data_lane1,
+    if ({jump_start, jump_c_init, jump_k0, dmrs_valid, dmrs_pair, dmrs_data, dmrs_last, slot_dmrs_start, slot_config_take,
+         dmrs_source, dmrs_slot, dmrs_k0, dmrs_start_symbol, dmrs_nsym, data_valid, data_symbol, data_pair, data_lane0, data_lane1,
          data_entry, data_tag, data_accept, slot_data_start, tag_error, late_descriptor} !== '0) begin
       if (errors < 8) begin
         $display("cycle %0d after reset: jump %h/%0d, slot %0d/%0d/%0d, port %h %h tag %h", cycle, jump_c_init, jump_k0,

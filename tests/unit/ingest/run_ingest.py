@@ -40,6 +40,10 @@ def slot_items(rng, slot, nsym, gap_rate):
     return items
 
 
+def head_queue(head, second):
+    return [entry for entry in (head, second) if entry is not None]
+
+
 def build(rng):
     re_items = []
     desc_items = []
@@ -107,6 +111,31 @@ def build(rng):
         re_items += slot_items(rng, slot, nsym, 0.1)
         slot += 1
 
+    # lost slot: the next slot's DMRS pair 0 drops its descriptor and starts late from the second
+    desc_items.append([0, descriptor(rng, slot, 1, 2)])
+    desc_items.append([0, descriptor(rng, slot + 1, 0, 1)])
+    items = slot_items(rng, slot + 1, 1, 0.0)
+    items[0][0] = 400
+    re_items += items
+    notes["late_slots"] += 1
+    slot += 2
+
+    # a whole stray slot ahead of the head costs the head alone, whose own pairs then keep the queue
+    desc_items.append([0, descriptor(rng, slot, 1, 1)])
+    desc_items.append([0, descriptor(rng, slot + 1, 0, 1)])
+    items = slot_items(rng, slot + 4, 1, 0.0)
+    items[0][0] = 400
+    re_items += items + slot_items(rng, slot, 1, 0.0) + slot_items(rng, slot + 1, 1, 0.0)
+    slot += 2
+
+    # slot cut short in data symbol 2, the second's slot starts on its DMRS pair 0 and is not late
+    desc_items.append([0, descriptor(rng, slot, 1, 3)])
+    desc_items.append([0, descriptor(rng, slot + 1, 0, 2)])
+    items = slot_items(rng, slot, 3, 0.0)
+    items[0][0] = 400
+    re_items += items[:2 * 96 + 20] + slot_items(rng, slot + 1, 2, 0.0)
+    slot += 2
+
     # data symbol before its DMRS while a slot is expected, then the slot itself
     nsym = 1
     desc_items.append([0, descriptor(rng, slot, 0, nsym)])
@@ -134,7 +163,7 @@ def build(rng):
 
 def main():
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 11
-    with ThreadPoolExecutor(3) as pool:
+    with ThreadPoolExecutor(2) as pool:
         results = list(pool.map(lambda sbg: run_variant(seed, sbg), (16, 8, 24)))
     print("PASS" if all(results) else "FAIL")
     return 0 if all(results) else 1
@@ -168,7 +197,7 @@ def run_variant(seed, sbg):
     rtl = os.path.join(ROOT, "rtl")
     here = os.path.dirname(os.path.abspath(__file__))
     sources = [os.path.join(rtl, "eq_pkg.sv"), os.path.join(rtl, "clock_gate.sv"),
-               os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv"), os.path.join(rtl, "eq_ingest.sv"),
+               os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv"), os.path.join(rtl, "eq_ingest.sv"), os.path.join(rtl, "eq_resync.sv"),
                os.path.join(here, "ingest_tb.sv")]
     subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1",
                     "--top-module", "ingest_tb", "-DBUILD_DIR=\"%s\"" % build_dir, "-DJUMP_CYCLES=%d" % JUMP_CYCLES, "-DSUBBANDS=%d" % sbg,
@@ -204,6 +233,12 @@ def run_variant(seed, sbg):
     deferred = None
     held_context = None
     error_pulses = []
+    late_pulses = []
+    late_cycles = []
+    due_jump = None
+    drop_jumps = set()
+    drops = 0
+    held_c_init = None
     previous_control = {cycle: control[cycle][0] for cycle in range(len(control))}
     for cycle in sorted(events):
         rows = events[cycle]
@@ -212,6 +247,9 @@ def run_variant(seed, sbg):
             if int(kinds["F"][1]):
                 failures.append("jump requested while the engine was busy")
             continue
+        # the stand-in logs J one cycle after the O row of the same jump
+        if "J" in kinds and cycle - 1 not in drop_jumps:
+            failures.append("cycle %d: jump requested over a done jump without a drop" % cycle)
         if "Z" in kinds:
             model.reset()
             issued = []
@@ -223,9 +261,19 @@ def run_variant(seed, sbg):
                 failures.append("cycle %d: transfer without credit" % cycle)
             head = model.queue[0] if model.queue else None
             jump_done = kinds["R"][5] == "1" and head is not None and bool(issued) and issued[-1] == head["c_init"]
+            second = model.queue[1] if len(model.queue) > 1 else None
+            second_done = kinds["R"][5] == "1" and second is not None and bool(issued) and issued[-1] == second["c_init"]
             outcome = model.accept(int(kinds["R"][2], 16), jump_done)
-            if outcome["kind"] == "error":
+            if outcome["error"]:
                 error_cycles.append(cycle + 2)
+            # from release 1.3 a drop makes the new head's jump due, and a start from the second is held for it
+            if outcome["error"] and len(model.queue) < len(head_queue(head, second)):
+                due_jump = model.queue[0]["c_init"] if model.queue and model.queue[0]["c_init"] not in issued else None
+                drops += 1
+            if outcome["start"] and outcome["error"]:
+                outcome["late"] = True
+                if not second_done:
+                    late_cycles.append(cycle + 2)
             if outcome["late"]:
                 counts["early"] += 1
             counts[outcome["kind"]] += 1
@@ -249,11 +297,18 @@ def run_variant(seed, sbg):
                      "tag_error", "late_descriptor"]
             hexes = {"dmrs_data", "data_lane0", "data_lane1", "data_tag", "jump_c_init"}
             got = {name: int(value, 16 if name in hexes else 10) for name, value in zip(names, values)}
+            got["slot_config_take"] = int(values[34])
             if got["jump_start"]:
                 counts["jumps"] += 1
                 issued.append(got["jump_c_init"])
+                if due_jump is not None:
+                    drop_jumps.add(cycle)
+                    if got["jump_c_init"] != due_jump:
+                        failures.append("cycle %d: jump after a drop is not for the new head" % cycle)
+                due_jump = None
             if got["late_descriptor"]:
                 counts["late"] += 1
+                late_pulses.append(cycle)
                 late_since_start += 1
                 if late_since_start > 1:
                     failures.append("cycle %d: late descriptor counted twice for one slot" % cycle)
@@ -272,7 +327,9 @@ def run_variant(seed, sbg):
                     head = outcome["descriptor"]
                     expected.update(dmrs_source=head["source"], dmrs_slot=head["slot"], dmrs_k0=head["k0"],
                                     dmrs_start_symbol=head["start_symbol"], dmrs_nsym=head["nsym"])
-                    if head["c_init"] not in issued:
+                    if outcome["error"]:
+                        held_c_init = head["c_init"]
+                    elif head["c_init"] not in issued:
                         failures.append("cycle %d: slot started without its jump" % cycle)
             if kind == "data":
                 expected.update(data_valid=1, data_accept=1, data_symbol=outcome["symbol"], data_pair=outcome["pair"],
@@ -290,6 +347,11 @@ def run_variant(seed, sbg):
         elif deferred and got.get("slot_dmrs_start"):
             expected = deferred
             deferred = None
+            if held_c_init is not None and held_c_init not in issued:
+                failures.append("cycle %d: slot started from the second without its jump" % cycle)
+            held_c_init = None
+        # the slot configuration is taken in the cycle after DMRS pair 0 is accepted, also for a held start
+        expected["slot_config_take"] = int(bool(outcome and outcome["start"]))
         for name, value in expected.items():
             if got.get(name, 0) != value:
                 failures.append("cycle %d: %s is %s, expected %s" % (cycle, name, got.get(name), value))
@@ -305,10 +367,17 @@ def run_variant(seed, sbg):
     # status pulses leave two cycles after the pair
     if error_pulses != [c for c in error_cycles if c <= max(events)]:
         failures.append("tag error pulses at %s, expected %s" % (error_pulses[:6], error_cycles[:6]))
+    missing = [c for c in late_cycles if c not in late_pulses and c <= max(events)]
+    if missing:
+        failures.append("no late pulse for starts from the second at %s" % missing[:6])
+    if due_jump is not None:
+        failures.append("no jump after the last drop")
+    if drops < 3:
+        failures.append("only %d descriptors dropped, expected at least 3" % drops)
     if counts["stall"]:
         failures.append("%d stall cycles in sustained traffic" % counts["stall"])
-    if counts["late"] < notes["late_slots"]:
-        failures.append("late descriptor not reported")
+    if counts["late"] != notes["late_slots"]:
+        failures.append("%d late descriptors reported, expected %d" % (counts["late"], notes["late_slots"]))
     if counts["error"] < 2:
         failures.append("expected tag errors are missing")
     for line in failures[:12]:

@@ -9,7 +9,7 @@ BUILD = ROOT / "build" / "unit_b" / "ingest_reset"
 
 def main():
     BUILD.mkdir(parents=True, exist_ok=True)
-    sources = ["rtl/eq_pkg.sv", "rtl/clock_gate.sv", "sim/ICGx1_ASAP7_75t_R.sv", "rtl/eq_ingest.sv",
+    sources = ["rtl/eq_pkg.sv", "rtl/clock_gate.sv", "sim/ICGx1_ASAP7_75t_R.sv", "rtl/eq_ingest.sv", "rtl/eq_resync.sv",
                "tests/unit/ingest/reset_tb.sv"]
     # Icarus warns about every constant select in an always_comb, so its messages are printed only for a failed build
     build = subprocess.run(["iverilog", "-g2012", "-s", "reset_tb", "-o", str(BUILD / "sim.vvp")]

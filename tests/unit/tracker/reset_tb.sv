@@ -22,7 +22,6 @@ module reset_tb;
   logic [3:0]         dmrs_start_symbol = '0;
   logic [3:0]         dmrs_nsym = '0;
   logic               dmrs_last = 1'b0;
-  logic [3:0]         r2_index;
   logic               w0_enable;
   logic [3:0]         w0_index;
   logic [35:0]        w0_data;
@@ -35,7 +34,7 @@ module reset_tb;
     .slot_dmrs_start, .dmrs_source, .dmrs_slot, .dmrs_k0, .dmrs_start_symbol, .dmrs_nsym, .dmrs_last,
     .data_valid(1'b0), .data_symbol(4'd0), .data_pair(7'd0),
     .kp_shift(4'd1), .ki_shift(4'd4), .nf_shift(4'd2), .init_gain(12'h100),
-    .r2_index, .r2_data(36'd0), .w0_enable, .w0_index, .w0_data, .phasor_latency, .phasor_latency_valid
+    .slot_config_take(slot_dmrs_start), .w0_enable, .w0_index, .w0_data, .phasor_latency, .phasor_latency_valid
   );
 
   // PHASOR WRITES

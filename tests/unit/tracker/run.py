@@ -16,6 +16,17 @@ PAIRS = 96
 ESTIMATOR_DELAY = 6
 CONFIG = dict(kp_shift=1, ki_shift=4, nf_shift=2, init_gain=0x100)
 STEP_TURNS = 0.0004  # source 0 phase step per symbol
+SCENARIOS = ("steady", "config", "port_write")
+STIMULUS_BITS = 256
+
+# CONFIGURATION WRITES
+HELD_SLOT = 14                # its start waits in the ingest for the Gold jump
+HELD_CYCLES = 120
+ZERO_NOISE_SLOTS = (8, 9, 10)
+
+# REGISTER-PORT WRITES
+PORT_VALUE = (3000 << 24) | 1500  # phasor (1500, 0), gain 3000
+PORT_WRITES = ((1, 1, None), (3, 1, "last"), (5, 1, 0), (8, 1, None), (11, 12, None), (16, 1, None), (20, 1, None))
 
 
 def subband_of(pair, sbg):
@@ -60,20 +71,60 @@ def subband_sums(rng, source, index, sbg, noise_zero):
     return sums, noise
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--sbg", type=int, default=16)
-    args = parser.parse_args()
-    sbg = args.sbg
+def draw_config(rng, unlike=None):
+    while True:
+        config = dict(kp_shift=rng.randrange(4), ki_shift=rng.randrange(1, 7), nf_shift=rng.randrange(5),
+                      init_gain=rng.randrange(300, 4001))
+        if unlike is None or all(config[k] != unlike[k] for k in ("kp_shift", "ki_shift", "init_gain")):
+            return config
+
+
+def slot_configs(rng, count):
+    """Per slot: the configuration at its take, the write one cycle after the take, and whether another follows."""
+    taken = [draw_config(rng) for _ in range(count)]
+    first_writes = [draw_config(rng, unlike=config) for config in taken]
+    more = [True] * count
+
+    # nf_shift 2 to 0 during slot 6, then three slots with zero residual, whose gains are all init_gain
+    zero = dict(CONFIG, nf_shift=0)
+    first_gain = rng.randrange(300, 4001)
+    second_gain = rng.randrange(300, 4001)
+    taken[6] = dict(CONFIG)
+    first_writes[6] = zero
+    taken[7] = zero
+    taken[8] = zero
+    first_writes[8] = dict(zero, init_gain=first_gain)
+    taken[9] = first_writes[8]
+    first_writes[9] = dict(zero, init_gain=second_gain)
+    taken[10] = first_writes[9]
+    more[8] = more[9] = False
+    return taken, first_writes, more
+
+
+def build_stimulus(scenario, sbg):
     rng = random.Random(11 + sbg)
-    build = ROOT / "build" / "unit_c" / f"tracker_sbg{sbg}"
-    build.mkdir(parents=True, exist_ok=True)
+    choice = random.Random(29 + sbg)
     index_bits = (2 * sbg - 1).bit_length()
+    plan = slot_plan()
+    if scenario == "config":
+        taken, first_writes, more = slot_configs(choice, len(plan))
+    else:
+        taken = [CONFIG] * len(plan)
+
+    port_writes = {}
+    if scenario == "port_write":
+        for index, symbol, where in PORT_WRITES:
+            subband = sbg - 1 if where == "last" else choice.randrange(sbg) if where is None else where
+            pairs = [m for m in range(PAIRS) if subband_of(m, sbg) == subband]
+            port_writes[index] = (symbol, subband, choice.choice(pairs))
 
     model = Tracker(sbg)
     lines = []
+    changes = {}
+    driven = dict(config=taken[0])
 
-    def emit(rst=0, dmrs_start=None, dmrs_last=0, sb=None, data=None, check=None):
+    def emit(rst=0, dmrs_start=None, dmrs_last=0, sb=None, data=None, check=None, take=0, port=None):
+        driven["config"] = changes.pop(len(lines), driven["config"])
         word = rst
         source, slot, k0, start, nsym = dmrs_start if dmrs_start else (0, 0, 0, 0, 0)
         word = (word << 1) | (1 if dmrs_start else 0)
@@ -98,7 +149,16 @@ def main():
         word = (word << 1) | (1 if check else 0)
         word = (word << index_bits) | entry
         word = (word << 36) | expected
-        lines.append(f"{word:048x}")
+
+        config = driven["config"]
+        upper = take
+        for name, width in (("kp_shift", 4), ("ki_shift", 4), ("nf_shift", 4), ("init_gain", 12)):
+            upper = (upper << width) | config[name]
+        entry, value = port if port else (0, 0)
+        upper = (upper << 1) | (1 if port else 0)
+        upper = (upper << 6) | entry
+        upper = (upper << 36) | value
+        lines.append(f"{(upper << 178) | word:0{STIMULUS_BITS // 4}x}")
 
     for _ in range(6):
         emit(rst=1)
@@ -106,19 +166,35 @@ def main():
         emit()
 
     ends = last_pairs(sbg)
-    context = (0, 0, 0, 0, 0)
     steps = []
-    plan = slot_plan()
+    overwritten_reads = 0
     for index, (source, slot, k0, start, nsym, reset_before) in enumerate(plan):
         if reset_before:
             for _ in range(8):
                 emit(rst=1)
             model.reset()
         sums, noise = subband_sums(rng, source, index, sbg, noise_zero=(index == 5))
+        if scenario == "config" and index in ZERO_NOISE_SLOTS:
+            noise = [0] * sbg
         desc = dict(source=source, slot=slot, k0=k0, start_symbol=start, nsym=nsym)
-        entries = model.process_slot(desc, sums, noise, CONFIG)
+        entries = model.process_slot(desc, sums, noise, taken[index])
         if source == 0:
             steps.append(model.est[0][0])
+
+        # A held start takes the configuration when DMRS pair 0 is accepted, well before the slot starts.
+        # Writes follow one cycle after the take, during the DMRS symbol and up to 100 cycles after it.
+        held = HELD_CYCLES if scenario == "config" and index == HELD_SLOT else 0
+        take_row = len(lines)
+        if scenario == "config":
+            following = taken[index + 1] if index + 1 < len(plan) else taken[index]
+            changes[take_row + 1] = first_writes[index]
+            if more[index]:
+                changes[take_row + 2 + choice.randrange(60 + held)] = draw_config(choice)
+            changes[take_row + held + choice.randrange(100, 190)] = following
+        if held:
+            emit(take=1)
+            for _ in range(held - 1):
+                emit()
 
         # DMRS symbol with the subband sums trailing the pairs
         context = (source, slot, k0, start, nsym)
@@ -126,12 +202,15 @@ def main():
         for b, end in enumerate(ends):
             events[end + ESTIMATOR_DELAY] = (b, sums[b], noise[b], int(b == sbg - 1))
         for m in range(PAIRS + ESTIMATOR_DELAY + 1):
-            emit(dmrs_start=context if m == 0 else None, dmrs_last=int(m == PAIRS - 1), sb=events.get(m))
+            emit(dmrs_start=context if m == 0 else None, dmrs_last=int(m == PAIRS - 1), sb=events.get(m),
+                 take=int(m == 0 and not held))
             if m == PAIRS - 1:
                 break
         tail = [t for t in sorted(events) if t >= PAIRS]
 
         # data symbols, the first right behind the DMRS symbol, with occasional gaps
+        port_symbol, port_subband, port_pair = port_writes.get(index, (0, -1, 0))
+        port_entry = source * sbg + port_subband
         cycle_in_data = 0
         for d in range(1, nsym + 1):
             m = 0
@@ -145,7 +224,14 @@ def main():
                     b = subband_of(m, sbg)
                     p_i, p_q, gain = entries[d][b]
                     expected = (gain << 24) | ((p_q & 0xFFF) << 12) | (p_i & 0xFFF)
-                    emit(sb=sb, data=(d, m), check=(source * sbg + b, expected))
+                    port = None
+                    # the lanes read the register port's value until the tracker's next write of the entry
+                    if d == port_symbol and b == port_subband and m >= port_pair:
+                        expected = PORT_VALUE
+                        port = (port_entry, PORT_VALUE) if m == port_pair else None
+                    elif d > port_symbol and b == port_subband:
+                        overwritten_reads += 1
+                    emit(sb=sb, data=(d, m), check=(source * sbg + b, expected), port=port)
                     m += 1
                 cycle_in_data += 1
         for _ in range(max(0, PAIRS + ESTIMATOR_DELAY - cycle_in_data)):
@@ -154,25 +240,51 @@ def main():
             emit()
     for _ in range(40):
         emit()
+    return lines, steps, len(plan), len(port_writes), overwritten_reads
 
-    expected_step = STEP_TURNS * (1 << 20)
-    print(f"source 0 step per symbol, subband 0: {steps[-4:]} (ideal {expected_step:.0f})")
-    if abs(steps[-1] - expected_step) > 8:
-        print("FAIL: the model does not track the step")
-        return 1
 
-    (build / "tracker_stimulus.hex").write_text("\n".join(lines) + "\n")
-    defines = dict(SBG=sbg, CYCLES=len(lines), SLOTS=len(plan), KP=CONFIG["kp_shift"], KI=CONFIG["ki_shift"],
-                   NF=CONFIG["nf_shift"], INIT_GAIN=CONFIG["init_gain"], VECTOR_DIR=f'"{build}"')
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sbg", type=int, default=16)
+    parser.add_argument("--scenario", choices=SCENARIOS, action="append")
+    args = parser.parse_args()
+    sbg = args.sbg
+    scenarios = args.scenario or SCENARIOS
+    build = ROOT / "build" / "unit_c" / f"tracker_sbg{sbg}"
+    build.mkdir(parents=True, exist_ok=True)
+
+    stimuli = {scenario: build_stimulus(scenario, sbg) for scenario in scenarios}
+    if "steady" in stimuli:
+        steps = stimuli["steady"][1]
+        expected_step = STEP_TURNS * (1 << 20)
+        print(f"source 0 step per symbol, subband 0: {steps[-4:]} (ideal {expected_step:.0f})")
+        if abs(steps[-1] - expected_step) > 8:
+            print("FAIL: the model does not track the step")
+            return 1
+
+    # one build serves every scenario, each stimulus names its own length
+    cycles = max(len(stimulus[0]) for stimulus in stimuli.values())
     sources = ["sim/ICGx1_ASAP7_75t_R.sv", "rtl/eq_pkg.sv", "rtl/clock_gate.sv", "rtl/eq_cordic.sv",
                "rtl/eq_tracker.sv", "rtl/eq_phasor_regfile.sv", "tests/unit/tracker/tracker_tb.sv"]
     subprocess.run(["verilator", "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                    "-j", "8", "--top-module", "tracker_tb", "--Mdir", str(build / "obj"), "-o", "tracker_tb"]
-                   + [f"+define+{k}={v}" for k, v in defines.items()] + [str(ROOT / s) for s in sources],
+                    "-j", "4", "--top-module", "tracker_tb", "--Mdir", str(build / "obj"), "-o", "tracker_tb",
+                    f"+define+SBG={sbg}", f"+define+CYCLES={cycles}"] + [str(ROOT / s) for s in sources],
                    check=True, stdout=subprocess.DEVNULL)
-    result = subprocess.run([str(build / "obj" / "tracker_tb")], capture_output=True, text=True)
-    print(result.stdout.strip())
-    return 0 if "PASS" in result.stdout.split() else 1
+
+    passed = True
+    for scenario, (lines, _, slots, port_writes, overwritten_reads) in stimuli.items():
+        vectors = build / f"tracker_{scenario}.hex"
+        vectors.write_text("\n".join(lines) + "\n")
+        result = subprocess.run([str(build / "obj" / "tracker_tb"), f"+vectors={vectors}", f"+rows={len(lines)}",
+                                 f"+slots={slots}", f"+port_writes={port_writes}"], capture_output=True, text=True)
+        print(f"{scenario}:")
+        print(result.stdout.strip())
+        if port_writes:
+            print(f"{overwritten_reads} lane reads of register-port entries after the tracker's next write")
+        passed = passed and result.returncode == 0 and "PASS" in result.stdout.split()
+        passed = passed and (overwritten_reads > 0 or not port_writes)
+    print("PASS" if passed else "FAIL")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -3,14 +3,20 @@ module tracker_tb;
 
   localparam int SBG = `SBG;
   localparam int INDEX_BITS = $clog2(2 * SBG);
-  localparam int CYCLES = `CYCLES;
+  localparam int CYCLES = `CYCLES;  // largest stimulus
 
   logic clk = 1'b0;
-  logic [191:0] stimulus [CYCLES];
-  logic [191:0] now;
+  logic [255:0] stimulus [CYCLES];
+  logic [255:0] now;
+  int rows = 1;
+  int slots;
+  int expected_port_writes;
+  string vectors;
   int cycle = 0;
   int reads = 0;
   int errors = 0;
+  int port_writes = 0;
+  int collisions = 0;
   int latency_reports = 0;
   int latency_worst = 0;
   logic done = 1'b0;
@@ -34,14 +40,24 @@ module tracker_tb;
   logic [INDEX_BITS-1:0] lane_entry;
   logic [35:0] lane_expected;
   logic lane_check;
+  logic slot_config_take;
+  logic [3:0] kp_shift, ki_shift, nf_shift;
+  logic [11:0] init_gain;
+  logic port_write;
+  logic [5:0] port_index;
+  logic [35:0] port_data;
 
-  assign now = stimulus[cycle < CYCLES ? cycle : CYCLES - 1];
+  assign now = stimulus[cycle < rows ? cycle : rows - 1];
   assign {rst, slot_dmrs_start, dmrs_source, dmrs_slot, dmrs_k0, dmrs_start_symbol, dmrs_nsym, dmrs_last,
           sb_valid, sb_index, sb_sum0_i, sb_sum0_q, sb_sum1_i, sb_sum1_q, sb_noise, sb_last,
           data_valid, data_symbol, data_pair, lane_check, lane_entry, lane_expected} = now[177:0];
+  assign {slot_config_take, kp_shift, ki_shift, nf_shift, init_gain, port_write, port_index, port_data} = now[245:178];
 
-  logic [INDEX_BITS-1:0] r0_index, r2_index;
-  logic [35:0] r0_data, r1_data, r2_data, r3_data;
+  logic [INDEX_BITS-1:0] r0_index;
+  logic [35:0] r0_data, r1_data, r3_data;
+  logic w1_enable = 1'b0;
+  logic [INDEX_BITS-1:0] w1_index;
+  logic [35:0] w1_data;
   logic w0_enable;
   logic [INDEX_BITS-1:0] w0_index;
   logic [35:0] w0_data;
@@ -52,15 +68,14 @@ module tracker_tb;
     .clk, .rst, .scan_en(1'b0),
     .sb_valid, .sb_index, .sb_sum0_i, .sb_sum0_q, .sb_sum1_i, .sb_sum1_q, .sb_noise, .sb_last,
     .slot_dmrs_start, .dmrs_source, .dmrs_slot, .dmrs_k0, .dmrs_start_symbol, .dmrs_nsym, .dmrs_last,
-    .data_valid, .data_symbol, .data_pair,
-    .kp_shift(4'(`KP)), .ki_shift(4'(`KI)), .nf_shift(4'(`NF)), .init_gain(12'(`INIT_GAIN)),
-    .r2_index, .r2_data, .w0_enable, .w0_index, .w0_data, .phasor_latency, .phasor_latency_valid
+    .data_valid, .data_symbol, .data_pair, .kp_shift, .ki_shift, .nf_shift, .init_gain,
+    .slot_config_take, .w0_enable, .w0_index, .w0_data, .phasor_latency, .phasor_latency_valid
   );
 
   eq_phasor_regfile #(.SBG(SBG)) regfile (
     .clk, .rst, .scan_en(1'b0),
-    .r0_index, .r0_data, .r1_index('0), .r1_data, .r2_index, .r2_data, .r3_index('0), .r3_data,
-    .w0_enable, .w0_index, .w0_data, .w1_enable(1'b0), .w1_index('0), .w1_data('0)
+    .r0_index, .r0_data, .r1_index('0), .r1_data, .r3_index('0), .r3_data,
+    .w0_enable, .w0_index, .w0_data, .w1_enable, .w1_index, .w1_data
   );
 
   always #5 clk = ~clk;
@@ -73,6 +88,20 @@ module tracker_tb;
   logic [INDEX_BITS-1:0] lane_entry_q;
 
   assign r0_index = lane_entry_q;
+
+  // REGISTER-PORT WRITE IN THE CYCLE OF ITS ROW'S LANE READ
+  always @(posedge clk) begin
+    w1_enable <= port_write & ~rst;
+    w1_index <= INDEX_BITS'(port_index);
+    w1_data <= port_data;
+    if (w1_enable) begin
+      port_writes++;
+      if (w0_enable && w0_index == w1_index) begin
+        $display("cycle %0d: tracker and register port both write entry %0d", cycle, w1_index);
+        collisions++;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     read_pending <= lane_check;
@@ -95,18 +124,24 @@ module tracker_tb;
       end
     end
     cycle <= cycle + 1;
-    if (cycle == CYCLES - 1) begin
+    if (cycle == rows - 1) begin
       done <= 1'b1;
     end
   end
 
   initial begin
-    $readmemh({`VECTOR_DIR, "/tracker_stimulus.hex"}, stimulus);
+    if (!$value$plusargs("vectors=%s", vectors) || !$value$plusargs("rows=%d", rows) || !$value$plusargs("slots=%d", slots)
+        || !$value$plusargs("port_writes=%d", expected_port_writes) || rows > CYCLES) begin
+      $display("missing or wrong plusargs");
+      $display("FAIL");
+      $finish;
+    end
+    $readmemh(vectors, stimulus, 0, rows - 1);
     wait (done);
     @(posedge clk);
-    $display("tracker: %0d lane reads, %0d errors, %0d latency reports, worst phasor latency %0d",
-             reads, errors, latency_reports, latency_worst);
-    if (errors == 0 && latency_reports == `SLOTS && latency_worst <= 44) begin
+    $display("tracker: %0d lane reads, %0d errors, %0d register-port writes, %0d latency reports, worst phasor latency %0d",
+             reads, errors, port_writes, latency_reports, latency_worst);
+    if (errors == 0 && collisions == 0 && port_writes == expected_port_writes && latency_reports == slots && latency_worst <= 44) begin
       $display("PASS");
     end else begin
       $display("FAIL");

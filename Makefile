@@ -116,7 +116,8 @@ vt-mix:
 check-floorplan:
 	set -o pipefail; $(check_floorplan) | tee $(FLOORPLAN_REPORTS)/check_floorplan.txt
 
-# A flipped combiner bank, a supply strap on M7 and an M9 strap without stacks must each make the check fail.
+# A flipped combiner bank, a supply strap on M7, an M9 strap without stacks and a stale list of misses must each make
+# the check fail.
 check-floorplan-bad:
 	if CHECK_CASE=tests/cases/floorplan_flipped_macro.tcl $(check_floorplan) > $(FLOORPLAN_REPORTS)/check_floorplan_bad.txt 2>&1; \
 	then echo "floorplan check passed a flipped macro"; exit 1; fi
@@ -130,6 +131,10 @@ check-floorplan-bad:
 	then echo "floorplan check passed a strap without stacks"; exit 1; fi
 	grep FAIL $(FLOORPLAN_REPORTS)/check_floorplan_stacks.txt
 	grep -q "VDD rail at .* has no stack under the strap at x 4.36" $(FLOORPLAN_REPORTS)/check_floorplan_stacks.txt
+	if CHECK_MISSES=tests/cases/floorplan_misses_stale.txt $(check_floorplan) > $(FLOORPLAN_REPORTS)/check_floorplan_misses.txt 2>&1; \
+	then echo "floorplan check passed a stale list of misses"; exit 1; fi
+	grep -q "listed miss no longer occurs: core is 1.500:1, not 2:1" $(FLOORPLAN_REPORTS)/check_floorplan_misses.txt
+	grep -q "unparsed line in the list of misses" $(FLOORPLAN_REPORTS)/check_floorplan_misses.txt
 
 LAYOUT_ODB ?= $(BUILD)/placed.odb
 

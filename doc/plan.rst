@@ -844,18 +844,15 @@ Timing plan
   and uncertainty is within about 5% of the period.
 
 
-Functional ECO of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3
+~~~~~~~~~~~
 
 Release 1.3 changes the ingest's resynchronization (interface specification, Resynchronization, from
-release 1.3) as an ECO on release 1.2's final database. The frozen RTL and scripts stay as they are,
-so that make still builds release 1.2's database, and the change lives in ``eco/``:
+release 1.3) and mends three faults of release 1.2: the late-descriptor count, the tracker's use of
+``GAIN_INIT`` and ``LOOP`` and its per-symbol rewrite of the gain. It is laid out afresh from its RTL
+with the flow of release 1.2.
 
-- ``rtl.patch``, ``model.patch`` and ``tests.patch`` go onto a copy of the sources in
-  ``build/eco/src``. The generator then writes every case again in the copy, and the locked bench's
-  cases must come out unchanged. The synthesis of the patched RTL with the frozen settings is the
-  reference netlist for equivalence.
-- The RTL change adds no register. Its logic is a module of its own, ``eq_resync``, fed by the
+- The resynchronization adds no register. Its logic is a module of its own, ``eq_resync``, fed by the
   ingest's queue and sequencer state and driving five of its controls. Dropping a head needs only the
   queue (``entry_valid``, ``entry_issued``, ``read_pointer``), because a slot that has not started has
   its sequencer at rest. A drop is counted through the tag error pulse, which also restarts the
@@ -863,36 +860,18 @@ so that make still builds release 1.2's database, and the change lives in ``eco/
   ingest's ``done_now`` loses ``jump_start`` too, since a head dropped after its jump leaves
   ``jump_done`` set, and the port registers take pair 0 with a start from the second, since a
   cut-short slot leaves its pair count behind.
-- The module is instantiated between the estimator and the tracker. Written into the ingest, or
-  placed first or last, the change made synthesis map the words of the estimator's or the tracker's
-  arrays differently (two 24-bit words for four 12-bit ones), so those flops got other names than in
-  release 1.2's netlist, and the equivalence check, which pairs registers by name, failed on them.
-  Placed there, every register keeps its release 1.2 name.
-- ``resync_netlist.tcl`` builds the new logic on the final database from 81 SLVT gates, each output
-  net named after the signal it carries (``resync_drop_head`` and so on) and its gate after the net. It finds its inputs by query: the registers by
-  their RTL names, the ports through their input and hold buffers, the head's slot tag by its net
-  name, and the not-reset net at the AND that clears ``start_pending``. It rewires the D pins of the 16
-  registers whose next state changes (seven of them the port registers of the pair count) and moves
-  the four loads of the one gate that forms ``~done_now``. No cell is removed and no register is
-  renamed.
-- The fill comes out, the new gates start at the mean of their placed neighbours, and the detailed
-  placer moves only them, with every start cell locked. Every net that gained or lost a pin loses its
-  wires, and incremental global routing and detailed routing (with the route stage's rail-via
-  handling) route those. The clock nets' non-default rules come off while the router runs, because it
-  otherwise flags their routed wires across the die and rips up neighbours for them. The fill is put
-  back after routing.
-- Cells on the change's paths below the timing ECO's setup margin move one flavour faster
-  (``resync_repair.tcl``), with every wire kept and a fast-hold guard. No clock cell moves, so port skew
-  is unchanged.
-- Timing is read before and after with the flow's extraction at both corners (``eco/timing_check.py``).
-  Paths through the new gates or a touched net must keep the timing ECO's margins (3 ps setup at SS,
-  2 ps hold at FF), and all other paths release 1.2's sign-off figures (+9.1 and +5.8 ps).
-- ``signoff/sapodilla_eq_eco.toml`` signs off the result with the locked bench's twelve runs, and
-  ``signoff/sapodilla_eq_eco_resync.toml`` with the ten new runs and the workload run, because a bench
-  has at most twelve runs. Both share ``signoff/sapodilla_eq_eco.common.toml``, whose ``[frozen]`` table
-  keeps ports, pins, pin order, outline, the clock tree and the placement of every start cell, and
-  whose goals bound the size of the change. The second carries a fault that puts back release 1.2's
-  logic, which its new runs must catch.
+- The tracker's snapshot of ``GAIN_INIT`` and ``LOOP`` adds 24 registers, its own gain per entry
+  12 x 2 x SBG (192 at SBG 8), and the ingest's take pulse one. They join the scan chains and the
+  clock tree like every other register.
+- Two sign-off configurations judge the one layout and share ``signoff/sapodilla_eq.common.toml``:
+  ``signoff/sapodilla_eq.toml`` with the locked bench's twelve runs, and
+  ``signoff/sapodilla_eq_resync.toml`` with the ten resynchronization runs beside the workload and
+  register traffic runs (a bench has at most twelve runs). The second carries a fault that puts back
+  release 1.2's resynchronization, which its runs must catch.
+- The resynchronization was first built as a functional ECO on release 1.2's final database, with
+  81 gates and no moved cell. Its patches, scripts, make rules (``mk/eco.mk``) and sign-off
+  configurations stay in ``eco/`` and ``signoff/``, outside the build and CI, and run at commit
+  179004b (``runs/functional_eco.rst``).
 
 
 Measured figures

@@ -8,8 +8,33 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
+# LISTED MISSES
+# A failure whose message is listed word for word still prints, as a miss, and does not fail the check. A listed
+# miss that no longer occurs fails it, so the list follows the design.
+set listed [dict create]
+set misses_file $project/scripts/check_floorplan_misses.txt
+if {[info exists ::env(CHECK_MISSES)]} {
+    set misses_file $::env(CHECK_MISSES)
+}
+set misses [open $misses_file]
+foreach line [split [read $misses] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^([^\t]+)\t+(\S.*)$} $line -> message reason]} {
+        puts "FAIL: unparsed line in the list of misses: $line"
+        incr failures
+        continue
+    }
+    dict set listed $message 0
+}
+close $misses
+
 proc fail {message} {
-    global failures
+    global failures listed
+    if {[dict exists $listed $message]} {
+        puts "MISS (listed): $message"
+        dict incr listed $message
+        return
+    }
     puts "FAIL: $message"
     incr failures
 }
@@ -474,6 +499,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "synchronizer stages kept plain: [llength $synchronizer]"
+
+dict for {message count} $listed {
+    if {$count == 0} {
+        puts "FAIL: listed miss no longer occurs: $message"
+        incr failures
+    }
+}
 
 if {$failures} {
     puts "floorplan check: $failures failures"

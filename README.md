@@ -98,14 +98,12 @@ at 8 threads on the ninth route, 31 GB for detailed routing), then `make views` 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the project's own checks (model, four-state X check, register-file proof, unit tests), and the flow through placement with its checks and `signoff run --early`, the three side by side |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the resynchronization configuration's lock, design and bench checks, the project's own checks (model, four-state X check, register-file proof, unit tests), and the flow through placement with its checks (check_setup clean in every mode, shift included) and `signoff run --early`, side by side |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under `build/flow`, each redone only when the content of its inputs changed |
 | `make eco` | the timing ECO on the routed database, between `route` and `finish`: threshold-voltage swaps only (data cells and launch branches faster, capture branches slower, then data cells with setup to spare slower for power), checked for setup, hold and slew, so no cell moves and no wire changes |
 | `make power-report` | sign-off's per-instance power table by group (clock network, registers, hold and repair buffers, logic, SRAMs) and leakage by flavour, with the SRAMs both by their Liberty and by the specification's figures; `power-report-bad` must fail on a damaged table |
-| `make signoff` | from release 1.3: every stage of release 1.2 from a clean checkout to GDS, the functional ECO (`eco_copy`, `eco_synth`, `eco_netlist`, `eco_route`, `eco_timing`, `eco_finish`), then both ECO configurations' `signoff run` with every check side by side, beside them the project's own checks on the patched copy and the ECO's database and netlist (those of `make checks`, the floorplan, supply and pin check and its three bad cases, the scan shift through every chain and its bad cases, the SLVT share), then the power report; `RECORD=--record` renews `runs/signoff.csv` |
-| `make signoff-base` | the same for release 1.2's database alone, with `signoff/sapodilla_eq.toml` |
+| `make signoff` | every stage from a clean checkout to GDS, then both configurations' `signoff run` (`signoff/sapodilla_eq.toml` with the locked bench, `signoff/sapodilla_eq_resync.toml` with the resynchronization runs and their fault) with every check side by side, beside them the project's own checks on the final database and netlist (`make own-checks`: those of `make checks`, the floorplan, supply and pin check and its three bad cases, the scan shift through every chain and its bad cases, the SLVT share), then the power report; `RECORD=--record` renews `runs/signoff.csv` |
 | `make eco_copy` ... `eco_finish` | the functional ECO's stages under `build/eco`: the patched copy (every locked case must regenerate unchanged), its synthesis with the frozen settings, the netlist change on release 1.2's final database, placement and routing of the touched nets, timing before and after by class (`eco/timing_check.py`), finish and GDS |
-| `make ci-eco` | the ECO configurations' lock, design and bench checks on the patched copy (part of `make ci`) |
 | `make views` | hand-off views from the final database: GDS, netlist, LEF abstract with the M9 supply pins, Liberty at SS and FF (each in a session of its own), SPEF at the kit's nominal RC corner, both modes' SDC with every value resolved, pin file; then setup at SS and hold at FF of each mode timed from the views alone; `make views-check-bad` must fail on a bad views folder |
 | `make grid-trials` | the seven candidate supply grids of `runs/grid` on the tapped floorplan; four must fail to connect the rails and three must connect them |
 | `make clock-report`, `hold-report` | insertion and skew per gated branch and port group, and the hold buffers by class, at the tree stage and on the final database; each has a bad case |
@@ -135,13 +133,13 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 | `sim/` | simulation models of the two SRAM macros and the clock gate |
 | `model/` | bit-exact reference model in Python |
 | `tb/` | self-checking top-level testbench (twelve runs) |
-| `tests/` | generated bench vectors and their generator (`cases/`), model tests, unit tests, the register-file proof, the four-state X check, the gate-level scan shift check (`gate/`) |
+| `tests/` | generated bench vectors, their generator and the resynchronization fault (`cases/`), model tests, unit tests, the register-file proof, the four-state X check, the gate-level scan shift check (`gate/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and the project's Tcl for synthesis, scan, floorplan, pins, power grid, placement, clock tree and routing |
 | `scripts/` | the project's own checks (floorplan, supply and scan targets, placed design, Vt mix), the grid trial, the clock and hold reports, the layout and routing pictures, and the view scripts (`views/`) |
-| `mk/` | make rules of the functional ECO, the views, and the clock and hold reports |
-| `signoff/` | sign-off configurations (release 1.2's, and the ECO's two with their shared file) and the locked limits |
-| `eco/` | the functional ECO of release 1.3: RTL, model and test patches for the copy, the netlist, route, extraction and timing scripts, the ECO designs' generator and the fault that puts back release 1.2's logic |
+| `mk/` | make rules of the views and the clock and hold reports, and those of the functional ECO on release 1.2's database (`eco.mk`, not included since release 1.3 is laid out afresh; it runs at commit 179004b) |
+| `signoff/` | the two sign-off configurations of the layout and their shared file, the locked limits, the pending list, and the functional ECO's three configurations (run at commit 179004b) |
+| `eco/` | the functional ECO of the resynchronization on release 1.2's database (`runs/functional_eco.rst`): RTL, model and test patches, the netlist, route, extraction and timing scripts, the ECO designs' generator and its fault. Release 1.3 no longer needs them, since its RTL holds the change; they stay outside the build and CI and run at commit 179004b |
 | `doc/` | design specification, interface specification, design review, integration notes |
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` of the last whole sign-off run, and the candidate grids (`grid/`) |
 

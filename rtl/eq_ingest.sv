@@ -385,11 +385,13 @@ module eq_ingest
   end
 
   // SLOT FIELDS
+  // The fields follow the head until its slot begins and hold while it runs. The tracker reads them only in the
+  // cycle after the slot begins, and the gate's enable then comes from a register, not from the late re_tag.
   logic slot_clk;
 
   clock_gate slot_gate (
     .clk       (clk),
-    .enable    (begin_slot | rst),
+    .enable    (~started | rst),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );

@@ -635,11 +635,12 @@ the longest chain takes about 10 us at 10 ns. Chains are stitched by location af
 placement, which keeps scan wires short, and the scan hold buffers are added in repair.
 
 In ``func`` both clocks run at their functional periods with ``scan_en`` and ``test_mode`` at 0. In
-``shift`` both run at 10 ns with ``scan_en`` and ``test_mode`` at 1, which the constraints use for case
-analysis. A scan shift simulation on the final netlist runs through each chain.
+``shift`` both run at 10 ns with ``scan_en`` and ``test_mode`` at 1. The shift constraints hold
+``test_mode`` and the scan flops' SE pins at 1 by case analysis and leave the clock gates' SE out of it,
+because OpenSTA passes no clock through a gate whose SE is held at 1. A scan shift simulation on the final netlist runs through each chain.
 
-As built at SBG 8 there are 14,794 scan flops. Chain 0 holds the 58 ``reg_clk`` flops and chains 1 to
-15 hold 982 or 983 ``clk`` flops each, so a shift through the longest chain takes 9.83 us. Each scan
+As built at SBG 8 there are 15,011 scan flops. Chain 0 holds the 58 ``reg_clk`` flops and chains 1 to
+15 hold 996 or 997 ``clk`` flops each, so a shift through the longest chain takes 9.97 us. Each scan
 port has a buffer of its own. Chains are stitched in clock-group order at placement, when a clock
 gate's registers still share one net. Once the tree is built, the tree stage orders the flops of each
 gate group by leaf, and the leaves by their clock arrival at SS, latest first, keeping every chain's
@@ -670,9 +671,9 @@ Clock tree
 ~~~~~~~~~~
 
 The tree builder makes the ``clk`` and ``reg_clk`` trees from ``BUFx12``, ``BUFx8`` and ``BUFx4``
-with leaf clusters of at most 25 um. Clock wires are estimated on M5. As built, ``clk`` reaches
-its registers (14,736 scan flops and the synchronizer stages) through 172 of the 174 clock gates. At
-the tree stage (SS, estimated wires) the 963 free
+with leaf clusters of at most 25 um. Clock wires are estimated on M5. On the ninth route (release
+1.2), ``clk`` reaches its registers (14,736 scan flops and the synchronizer stages) through 172 of the
+174 clock gates. At the tree stage (SS, estimated wires) the 963 free
 registers see insertion delays of 408 to 570 ps, and the means of the gated branches lie between
 48 ps below and 22 ps above the free registers' mean. Registers that the builder leaves on a net that
 also drives its buffers are moved to the nearest leaf below. The builder also leaves some leaf buffers

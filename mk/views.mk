@@ -100,7 +100,8 @@ views-check:
 	$(call views_check,$(VIEWS))
 
 # A SPEF cut short between two nets, a missing SDC and the abstract writer's own output (no whole-core
-# obstruction) must each fail the check, and so must an abstract whose stack pads on M8 are not obstructed.
+# obstruction) must each fail the check, and so must an abstract whose stack pads on M8 are not obstructed and
+# shift constraints that hold the clock gates' test enable at 1.
 VIEWS_BAD ?= $(VIEWS)-bad
 
 views-check-bad: $(views_files)
@@ -125,3 +126,10 @@ views-check-bad: $(views_files)
 		VIEWS_REPORT=$(VIEWS_BAD)/abstract_check_m8.rpt $(views_openroad) scripts/views/check_abstract.tcl \
 		> $(VIEWS_BAD)/check_m8.log 2>&1; then echo "abstract check passed an abstract without M8 obstructions"; exit 1; fi
 	grep "supply shapes outside every pin and obstruction" $(VIEWS_BAD)/check_m8.log
+	rm -rf $(VIEWS_BAD)-gates && mkdir -p $(VIEWS_BAD)-gates/work $(VIEWS_BAD)-gates/logs
+	cp $(VIEWS)/$(views_top).v $(call views_spef,fast) $(VIEWS_BAD)-gates/
+	cat $(VIEWS)/shift.sdc tests/cases/views_shift_gates_held.sdc > $(VIEWS_BAD)-gates/shift.sdc
+	if ( status=0; $(call views_check_timing,$(VIEWS_BAD)-gates,fast,shift,min) exit $$status ) \
+		> $(VIEWS_BAD)-gates/check.log 2>&1; \
+	then echo "views check passed shift constraints that hold the clock gates' test enable"; exit 1; fi
+	grep "chain links have no hold slack in shift mode" $(VIEWS_BAD)-gates/logs/timing_shift_fast.log

@@ -45,6 +45,31 @@ set worst [sta::time_sta_ui $worst]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $path]]
 set failing [sta::endpoint_violation_count $path]
 
+# TIMED ENDPOINTS
+# An endpoint with no clock or no constraint has an infinite slack, so it is left out of the count.
+set timed 0
+set endpoints [sta::endpoints]
+foreach pin $endpoints {
+    set slack [get_property $pin [dict get {max slack_max min slack_min} $path]]
+    if {[string is double -strict $slack]} {
+        if {abs($slack) < 1e20} { incr timed }
+    } elseif {![string match -nocase "*inf*" $slack]} {
+        error "slack of [get_full_name $pin] not understood: $slack"
+    }
+}
+
+# CHAIN LINKS
+# In shift mode every scan flop's SI must have a slack. A case value that stops a clock at a gate leaves the
+# links behind it without one.
+set chain_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+    -filter "lib_pin_name == SI"]
+set chain_open {}
+foreach pin $chain_pins {
+    set slack [get_property $pin [dict get {max slack_max min slack_min} $path]]
+    if {![string is double -strict $slack] || abs($slack) >= 1e20} { lappend chain_open [get_full_name $pin] }
+}
+set chain_timed [expr {[llength $chain_pins] - [llength $chain_open]}]
+
 set report [open $::env(VIEWS_REPORT) w]
 puts $report "$::env(VIEWS_TOP) views, $mode mode, $check at the $corner corner"
 puts $report "Cells: the kit's [dict get {slow SS fast FF} $corner] Liberty. SRAMs: typical-only Liberty (fakeram), so figures that\
@@ -55,13 +80,22 @@ puts $report ""
 puts $report [format "worst slack        %10.1f ps" $worst]
 puts $report [format "TNS                %10.1f ps" $tns]
 puts $report [format "failing endpoints  %10d" $failing]
+puts $report [format "timed endpoints    %10d of %d" $timed [llength $endpoints]]
+puts $report [format "chain links timed  %10d of %d" $chain_timed [llength $chain_pins]]
 puts $report ""
 puts $report "Worst path of each group, worst first"
 puts $report ""
 close $report
 report_checks -path_delay $path -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(VIEWS_REPORT)
 
-puts [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner $check $worst $tns $failing]
+puts [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints, %d of %d endpoints timed" $mode $corner \
+    $check $worst $tns $failing $timed [llength $endpoints]]
+puts [format "%s %s %s: %d of %d chain links timed" $mode $corner $check $chain_timed [llength $chain_pins]]
+if {$mode eq "shift" && ([llength $chain_pins] == 0 || [llength $chain_open])} {
+    puts "FAIL: [llength $chain_open] of [llength $chain_pins] chain links have no $check slack in shift mode,\
+        first [lindex $chain_open 0]"
+    exit 1
+}
 if {$worst < 0} {
     puts "FAIL: $check slack of mode $mode at the $corner corner is negative"
     exit 1

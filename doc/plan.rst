@@ -864,6 +864,10 @@ with the flow of release 1.2.
 - The tracker's snapshot of ``GAIN_INIT`` and ``LOOP`` adds 24 registers, its own gain per entry
   12 x 2 x SBG (192 at SBG 8), and the ingest's take pulse one. They join the scan chains and the
   clock tree like every other register.
+- The ingest's slot fields (source, slot, ``k0``, start symbol, ``nsym``) follow the head while no slot
+  runs and hold from the slot's start, so the enable of their clock gate is the ``started`` register.
+  An enable formed from ``re_tag`` through the tag check reached that gate, which sits near the root of
+  its branch, 189 ps later than a register's port budget allows.
 - Two sign-off configurations judge the one layout and share ``signoff/sapodilla_eq.common.toml``:
   ``signoff/sapodilla_eq.toml`` with the locked bench's twelve runs, and
   ``signoff/sapodilla_eq_resync.toml`` with the ten resynchronization runs beside the workload and

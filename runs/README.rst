@@ -200,3 +200,14 @@ timing views are estimates.
      - 0 (router and sign-off)
      - 142,330 in the final netlist (130,687 synthesized)
      - 306.18 x 153.09
+   * - :doc:`tenth_route` (release 1.3, trial)
+     - ccf8206, SBG 8
+     - every stage to GDS from an empty build folder; sign-off's timing checks only (``--only``); the RTL
+       changed after its tree stage (the slot fields' gate enable)
+     - -47.0 at the tree stage; -47.8 at global route; +5.3 at sign-off
+     - -0.57 at global route; 0 at sign-off
+     - +0.03 ps at FF (sign-off, a chain link)
+     - 0
+     - 0 (router)
+     - 142,885 in the final netlist (131,791 synthesized), SLVT 9.74%
+     - 306.18 x 153.09

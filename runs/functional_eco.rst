@@ -5,7 +5,7 @@ Release 1.3 changes how the ingest resynchronizes after a lost, cut-short or out
 release 1.2 the block waited for the head descriptor's own DMRS pair 0, so a lost head slot stopped
 traffic until its tag came round again 16 slots later, and the stale descriptor was then used. The
 change was made as an ECO on release 1.2's final database (the ninth route), with the frozen RTL and
-scripts untouched (design specification, Functional ECO of release 1.3).
+scripts untouched (design specification, Release 1.3).
 
 The rule
 --------

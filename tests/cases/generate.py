@@ -67,7 +67,7 @@ class Run:
         return self.blocks[name]
 
     def slot(self, slot, block, modulation=st.QAM64, nsym=12, rv=0, new_block=0, k0=20, start_symbol=1,
-             llr_scale=63, late=False, full_scale=False, source=None):
+             llr_scale=63, late=False, full_scale=False, source=None, rails=()):
         source = slot % 2 if source is None else source
         c_init = st.c_init_of(slot, start_symbol, N_ID[source])
         word = st.pack_descriptor(c_init, k0, slot, source, rv, new_block, modulation, nsym, start_symbol, llr_scale)
@@ -76,6 +76,14 @@ class Run:
             dmrs, data = st.full_scale_grid(points, c_init, k0, nsym)
         else:
             dmrs, data = st.slot_grid(self.rng, self.channels[source], slot, c_init, k0, start_symbol, points, nsym)
+
+        # DMRS pairs at the rails: antenna 0 in phase with the DMRS point and antenna 1 a quarter turn ahead, so
+        # that the descrambled sums of 0I and 1Q reach 4094 and both LS estimates saturate at 2047.
+        reference = st.dmrs_points(c_init, k0)
+        for pair in rails:
+            sign_i = int(np.sign(reference[pair].real)) * st.FULL_SCALE
+            sign_q = int(np.sign(reference[pair].imag)) * st.FULL_SCALE
+            dmrs[pair] = ((sign_i, sign_q, -sign_q, sign_i), dmrs[pair][1])
         index = len(self.descriptors)
         self.descriptors.append((self.segment, LATE if late else 0, word))
         pairs = st.slot_pairs(slot, dmrs, data)
@@ -633,11 +641,13 @@ def reset_transfer():
 
 
 # LOST SLOTS
+# Each run also stalls llr_ready at random, so that the LLR buffer fills and every entry is read back.
 
 def lost_dmrs():
-    run = Run("lost_dmrs", 23)
+    run = Run("lost_dmrs", 23, stall_percent=40)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
-    firsts = [run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0)) for slot in range(8)]
+    firsts = [run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0), rails=range(30, 54) if slot == 4 else ())
+              for slot in range(8)]
 
     # pair index of slot 2's DMRS pair 0 corrupted, so that slot 3 drops its head
     run.bad_pair(firsts[2], st.re_tag(2, 0, 64))
@@ -648,42 +658,57 @@ def lost_dmrs():
 
 
 def lost_slot():
-    run = Run("lost_slot", 24)
+    run = Run("lost_slot", 24, stall_percent=30)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
-    for slot in range(6):
-        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0))
+
+    # The tag error of lost slot 2 clears the held redundancy version, so slot 3 combines with version 2 and
+    # slot 5, back at version 0, is a bypass slot.
+    for slot, rv in enumerate((0, 0, 0, 2, 2, 0)):
+        first = run.slot(slot, "A", st.QAM16, nsym=3, rv=rv, new_block=int(slot == 0),
+                         rails=range(0, 24) if slot == 3 else ())
         if slot == 2:
             run.cut(first)
-    return run.finish(status=status_word(tag_errors=1, late=1))
+    return run.finish(status=status_word(tag_errors=1, late=1, bypass=1))
 
 
 def lost_late():
-    run = Run("lost_late", 25)
+    run = Run("lost_late", 25, stall_percent=25)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
 
     # Slot 3's DMRS pair 0 finds slot 2's descriptor alone in the queue and drops it. Slot 3's own descriptor
     # comes after that pair, so slot 3 is lost too, and slot 4 starts from the second descriptor.
     for slot in range(6):
-        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0), late=slot == 3)
+        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0), late=slot == 3,
+                         rails=range(72, 96) if slot == 4 else ())
         if slot == 2:
             run.cut(first)
     return run.finish(status=status_word(tag_errors=2, late=1))
 
 
 def lost_many():
-    run = Run("lost_many", 26)
+    run = Run("lost_many", 26, stall_percent=20)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # GAIN_INIT at its maximum from the start. Only the noise-free slots at the end use it.
+    run.access(WRITE, GAIN_INIT, 0xFFF)
+    run.access(READ, GAIN_INIT, expect=0xFFF)
+    run.model.config["init_gain"] = 0xFFF
 
     # Slot 18 carries the tag of lost slot 2, whose descriptor must be gone by then.
     for slot in range(21):
         first = run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot in (0, 10)))
         if slot == 2:
             run.cut(first)
+
+    # Thirty repetitions at full scale, each adding a weight of 38,345, so that the combined weight saturates
+    # from the 28th on. The LLR scale is 1 so that the last 256QAM levels still show the saturated weight.
+    for slot in range(21, 51):
+        run.slot(slot, "B", st.QAM256, nsym=1, new_block=int(slot == 21), k0=0, llr_scale=1, full_scale=True)
     return run.finish(status=status_word(tag_errors=1, late=1))
 
 
 def lost_reset():
-    run = Run("lost_reset", 27)
+    run = Run("lost_reset", 27, stall_percent=30)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
 
     # in RESYNC, while the pairs of slot 2 are dropped
@@ -700,34 +725,50 @@ def lost_reset():
     run.access(READ, STATUS, expect=status_word(tag_errors=2, late=1), mask=0xFFFFFF, trigger=AFTER_COMPUTE_RESET,
                index=1)
 
+    # Slot 8 has one data symbol, so the tracker ends on the final rotation of its last subband and has no
+    # rewrite. The reset comes while the tracker is idle after it. The tracker must start no rotation when the
+    # reset ends, because a final write there would put 255 into PHASOR_LAT.
     run.junk(5)
-    for slot in (5, 6, 7):
-        run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 5))
-    return run.finish(status=status_word(tag_errors=2, late=1))
+    for slot in (5, 6, 7, 8):
+        run.slot(slot, "A", st.QAM16, nsym=1 if slot == 8 else 3, new_block=int(slot == 5))
+    run.reset(COMPUTE, AFTER_SEGMENT, 2, offset=100)
+    run.access(READ_LATENCY, PHASOR_LAT, expect=1, trigger=AFTER_COMPUTE_RESET, index=2)
+
+    # slot 10 lost after the idle reset
+    run.junk(9)
+    for slot in (9, 10, 11, 12):
+        first = run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 9))
+        if slot == 10:
+            run.cut(first)
+    return run.finish(status=status_word(tag_errors=3, late=2))
 
 
 def lost_cut_dmrs():
-    run = Run("lost_cut_dmrs", 28)
+    run = Run("lost_cut_dmrs", 28, stall_percent=35)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
     for slot in range(6):
-        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0))
+        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0),
+                         rails=range(60, 90) if slot == 3 else ())
         if slot == 2:
             run.cut(run.item_of(first, 0, 40))
     return run.finish(status=status_word(tag_errors=1))
 
 
 def lost_cut_data():
-    run = Run("lost_cut_data", 29)
+    run = Run("lost_cut_data", 29, stall_percent=35)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
+
+    # Slot 2's estimate saturates in pairs 10 to 39, which its data symbol 1 still sends before the cut.
     for slot in range(6):
-        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0))
+        first = run.slot(slot, "A", st.QAM16, nsym=3, new_block=int(slot == 0),
+                         rails=range(10, 40) if slot == 2 else ())
         if slot == 2:
             run.cut(run.item_of(first, 1, 50))
     return run.finish(status=status_word(tag_errors=1))
 
 
 def lost_wrong():
-    run = Run("lost_wrong", 30)
+    run = Run("lost_wrong", 30, stall_percent=30)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
 
     # Slot 2's DMRS pair 0 carries slot 3's tag and starts slot 3 on the wrong pair. Slot 3 is then cut by the
@@ -739,20 +780,21 @@ def lost_wrong():
 
 
 def lost_sixteen():
-    run = Run("lost_sixteen", 31)
+    run = Run("lost_sixteen", 31, stall_percent=45)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
 
     # Slot 18 follows slot 2 and carries its tag. The corrupted DMRS pair 0 of slot 2 has a lead of 0 over the
     # head, so slot 2's descriptor stays and slot 18 is equalized with it, as the four-bit tag allows. Slot 19's
     # DMRS pair 0 then drops slot 18's own descriptor and starts late from the second.
-    firsts = [run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0)) for slot in (0, 1, 2, 18, 19)]
+    firsts = [run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0), rails=range(40, 70) if slot == 19 else ())
+              for slot in (0, 1, 2, 18, 19)]
     run.bad_pair(firsts[2], st.re_tag(2, 0, 64))
     run.items[firsts[2]][1] = 3
     return run.finish(status=status_word(tag_errors=2, late=1))
 
 
 def lost_two():
-    run = Run("lost_two", 32)
+    run = Run("lost_two", 32, stall_percent=30)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
     for slot in range(2):
         run.slot(slot, "A", st.QAM16, nsym=2, new_block=int(slot == 0))

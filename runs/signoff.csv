@@ -15,35 +15,3 @@ sapodilla_eq,setup_slack_ns,0.009118
 sapodilla_eq,synth_cells,130189
 sapodilla_eq,timed_endpoints,61462
 sapodilla_eq,wire_length_um,620727
-sapodilla_eq_eco,bench_phasor_latency,41
-sapodilla_eq_eco,bench_re_latency,18
-sapodilla_eq_eco,bench_re_per_kcycle,2000
-sapodilla_eq_eco,cell_area_um2,19261.5
-sapodilla_eq_eco,core_area_um2,46873.1
-sapodilla_eq_eco,die_area_um2,48875.8
-sapodilla_eq_eco,excepted_endpoints,1773
-sapodilla_eq_eco,exceptions,27
-sapodilla_eq_eco,hold_slack_ns,0.005825
-sapodilla_eq_eco,max_delays_ns,16.017
-sapodilla_eq_eco,period_ns,1.017
-sapodilla_eq_eco,power_mw,73.2398
-sapodilla_eq_eco,setup_slack_ns,0.009137
-sapodilla_eq_eco,synth_cells,130687
-sapodilla_eq_eco,timed_endpoints,61462
-sapodilla_eq_eco,wire_length_um,621633
-sapodilla_eq_eco_resync,bench_phasor_latency,41
-sapodilla_eq_eco_resync,bench_re_latency,18
-sapodilla_eq_eco_resync,bench_re_per_kcycle,2000
-sapodilla_eq_eco_resync,cell_area_um2,19261.5
-sapodilla_eq_eco_resync,core_area_um2,46873.1
-sapodilla_eq_eco_resync,die_area_um2,48875.8
-sapodilla_eq_eco_resync,excepted_endpoints,1773
-sapodilla_eq_eco_resync,exceptions,27
-sapodilla_eq_eco_resync,hold_slack_ns,0.005825
-sapodilla_eq_eco_resync,max_delays_ns,16.017
-sapodilla_eq_eco_resync,period_ns,1.017
-sapodilla_eq_eco_resync,power_mw,73.2398
-sapodilla_eq_eco_resync,setup_slack_ns,0.009137
-sapodilla_eq_eco_resync,synth_cells,130687
-sapodilla_eq_eco_resync,timed_endpoints,61462
-sapodilla_eq_eco_resync,wire_length_um,621633

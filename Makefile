@@ -214,13 +214,13 @@ include mk/views.mk
 own-checks: $(STAMPS)/finish.done
 	$(MAKE) checks check-floorplan check-floorplan-bad scan-shift scan-shift-bad vt-mix VT_NETLIST=$(RESULTS)/6_final.v
 
+# The two configurations run one after the other: side by side they took more than the machine's 47 GB.
 signoff: $(STAMPS)/finish.done
 	status=0; \
 	$(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/sapodilla_eq_resync.toml --out build/signoff/sapodilla_eq_resync $(RECORD) \
-		> $(BUILD)/signoff_resync.log 2>&1 & resync=$$!; \
 	signoff run signoff/sapodilla_eq.toml --out build/signoff/sapodilla_eq $(RECORD) || status=$$?; \
-	if ! wait $$resync; then status=1; fi; \
+	signoff run signoff/sapodilla_eq_resync.toml --out build/signoff/sapodilla_eq_resync $(RECORD) \
+		> $(BUILD)/signoff_resync.log 2>&1 || status=1; \
 	tail -n 40 $(BUILD)/signoff_resync.log; \
 	if ! wait $$own; then status=1; echo "own checks failed: $(BUILD)/own_checks.log"; fi; \
 	tail -n 30 $(BUILD)/own_checks.log; \

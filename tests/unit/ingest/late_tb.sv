@@ -114,6 +114,8 @@ module late_tb;
   int idle_pulses = 0;
   int idle_transfers = 0;
   logic in_idle = 1'b0;
+  int second_starts_done = 0;
+  int second_starts_running = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -127,6 +129,13 @@ module late_tb;
       end
       if (tag_error) begin
         tag_errors <= tag_errors + 1;
+      end
+    end
+    if (!rst && resync.start_second) begin
+      if (jump_done) begin
+        second_starts_done <= second_starts_done + 1;
+      end else begin
+        second_starts_running <= second_starts_running + 1;
       end
     end
     if (re_valid && re_ready) begin
@@ -192,6 +201,12 @@ module late_tb;
       for (int pair_index = 0; pair_index < PAIRS; pair_index++) begin
         offer(tag_of(slot, symbol, pair_index));
       end
+    end
+  endtask
+
+  task automatic cut_slot(input logic [7:0] slot, input int pairs);
+    for (int index = 0; index < pairs; index++) begin
+      offer(tag_of(slot, index / PAIRS, index % PAIRS));
     end
   endtask
 
@@ -326,10 +341,33 @@ module late_tb;
     idle(300);
     expect_late("slot 47 accepted in resynchronization before its jump", 1);
 
+    // slot cut short in data symbol 2, the second's jump ran during it
+    push(descriptor(8'd48, 1'b0, 4'd3, 1'b1));
+    push(descriptor(8'd49, 1'b1, 4'd1, 1'b0));
+    repeat (300) tick();
+    cut_slot(8'd48, 2 * PAIRS + 20);
+    send_slot(8'd49, 1);
+    last_slot = 8'd49;
+    idle(300);
+    expect_late("slot 48 cut short, slot 49 started from the second after its jump", 0);
+
+    // slot cut short in data symbol 1, before the second's jump is done
+    push(descriptor(8'd50, 1'b0, 4'd2, 1'b0));
+    push(descriptor(8'd51, 1'b1, 4'd1, 1'b1));
+    repeat (300) tick();
+    cut_slot(8'd50, PAIRS + 10);
+    send_slot(8'd51, 1);
+    last_slot = 8'd51;
+    idle(300);
+    expect_late("slot 50 cut short, slot 51 started from the second during its jump", 1);
+
     // the stimulus must have done what it meant to
-    if (transfers != 96 * 19 || slot_starts != 8 || tag_errors != 0 || idle_transfers != 0 || idle_pulses < 100) begin
+    if (transfers != 96 * 19 + 212 + 192 + 106 + 192 || slot_starts != 12 || tag_errors != 2 || idle_transfers != 0
+        || idle_pulses < 100 || second_starts_done != 1 || second_starts_running != 1) begin
       $display("stimulus: %0d transfers, %0d slot starts, %0d tag errors, %0d idle pulses, %0d taken",
                transfers, slot_starts, tag_errors, idle_pulses, idle_transfers);
+      $display("stimulus: %0d starts from the second after its jump, %0d during it",
+               second_starts_done, second_starts_running);
       errors++;
     end
 

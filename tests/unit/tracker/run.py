@@ -10,7 +10,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model.tracker import Tracker  # noqa: E402
+from model.tracker import Tracker, correlate  # noqa: E402
 
 PAIRS = 96
 ESTIMATOR_DELAY = 6
@@ -167,6 +167,7 @@ def build_stimulus(scenario, sbg):
 
     ends = last_pairs(sbg)
     steps = []
+    correlations = []
     overwritten_reads = 0
     for index, (source, slot, k0, start, nsym, reset_before) in enumerate(plan):
         if reset_before:
@@ -177,6 +178,12 @@ def build_stimulus(scenario, sbg):
         if scenario == "config" and index in ZERO_NOISE_SLOTS:
             noise = [0] * sbg
         desc = dict(source=source, slot=slot, k0=k0, start_symbol=start, nsym=nsym)
+
+        # a first slot correlates with a stale reference, so its sums are logged but not checked
+        first = model.is_first(desc)
+        for b in range(sbg):
+            expected = None if first else correlate(model.reference[source][b], sums[b])
+            correlations.append((source * sbg + b, expected))
         entries = model.process_slot(desc, sums, noise, taken[index])
         if source == 0:
             steps.append(model.est[0][0])
@@ -240,17 +247,40 @@ def build_stimulus(scenario, sbg):
             emit()
     for _ in range(40):
         emit()
-    return lines, steps, len(plan), len(port_writes), overwritten_reads
+    return lines, steps, len(plan), len(port_writes), overwritten_reads, correlations
+
+
+def check_correlations(path, expected):
+    """Exact 36-bit accumulator sums against the model, in subband order."""
+    if not path.exists():
+        print(f"correlation: no log at {path}")
+        return False
+    logged = [tuple(int(field) for field in row.split()) for row in path.read_text().splitlines()]
+    checked = 0
+    mismatches = []
+    for (entry, value), row in zip(expected, logged):
+        if row[0] != entry:
+            mismatches.append(f"entry {row[0]} logged where {entry} was due")
+        elif value is not None:
+            checked += 1
+            if row[1:] != value:
+                mismatches.append(f"entry {entry}: correlation {row[1:]} expected {value}")
+    print(f"correlation: {len(logged)} logged, {checked} checked, {len(mismatches)} mismatches")
+    for line in mismatches[:4]:
+        print(line)
+    return len(logged) == len(expected) and checked > 0 and not mismatches
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sbg", type=int, default=16)
     parser.add_argument("--scenario", choices=SCENARIOS, action="append")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="RTL folder, the build goes next to it")
     args = parser.parse_args()
     sbg = args.sbg
     scenarios = args.scenario or SCENARIOS
-    build = ROOT / "build" / "unit_c" / f"tracker_sbg{sbg}"
+    rtl = args.rtl.absolute()
+    build = rtl.parent / "build" / "unit_c" / f"tracker_sbg{sbg}"
     build.mkdir(parents=True, exist_ok=True)
 
     stimuli = {scenario: build_stimulus(scenario, sbg) for scenario in scenarios}
@@ -264,21 +294,26 @@ def main():
 
     # one build serves every scenario, each stimulus names its own length
     cycles = max(len(stimulus[0]) for stimulus in stimuli.values())
-    sources = ["sim/ICGx1_ASAP7_75t_R.sv", "rtl/eq_pkg.sv", "rtl/clock_gate.sv", "rtl/eq_cordic.sv",
-               "rtl/eq_tracker.sv", "rtl/eq_phasor_regfile.sv", "tests/unit/tracker/tracker_tb.sv"]
+    sources = [ROOT / "sim/ICGx1_ASAP7_75t_R.sv"] + [rtl / name for name in (
+        "eq_pkg.sv", "clock_gate.sv", "eq_cordic.sv", "eq_tracker.sv", "eq_phasor_regfile.sv")] + [
+        ROOT / "tests/unit/tracker/tracker_tb.sv"]
     subprocess.run(["verilator", "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                     "-j", "4", "--top-module", "tracker_tb", "--Mdir", str(build / "obj"), "-o", "tracker_tb",
-                    f"+define+SBG={sbg}", f"+define+CYCLES={cycles}"] + [str(ROOT / s) for s in sources],
+                    f"+define+SBG={sbg}", f"+define+CYCLES={cycles}"] + [str(s) for s in sources],
                    check=True, stdout=subprocess.DEVNULL)
 
     passed = True
-    for scenario, (lines, _, slots, port_writes, overwritten_reads) in stimuli.items():
+    for scenario, (lines, _, slots, port_writes, overwritten_reads, correlations) in stimuli.items():
         vectors = build / f"tracker_{scenario}.hex"
         vectors.write_text("\n".join(lines) + "\n")
+        logged = build / f"tracker_{scenario}_correlations.txt"
+        logged.unlink(missing_ok=True)
         result = subprocess.run([str(build / "obj" / "tracker_tb"), f"+vectors={vectors}", f"+rows={len(lines)}",
-                                 f"+slots={slots}", f"+port_writes={port_writes}"], capture_output=True, text=True)
+                                 f"+slots={slots}", f"+port_writes={port_writes}", f"+correlations={logged}"],
+                                capture_output=True, text=True)
         print(f"{scenario}:")
         print(result.stdout.strip())
+        passed = check_correlations(logged, correlations) and passed
         if port_writes:
             print(f"{overwritten_reads} lane reads of register-port entries after the tracker's next write")
         passed = passed and result.returncode == 0 and "PASS" in result.stdout.split()

@@ -12,6 +12,8 @@ module tracker_tb;
   int slots;
   int expected_port_writes;
   string vectors;
+  string correlations;
+  int correlation_file;
   int cycle = 0;
   int reads = 0;
   int errors = 0;
@@ -103,6 +105,16 @@ module tracker_tb;
     end
   end
 
+  // CORRELATION LOG
+  // The accumulator's 36-bit sums are checked exactly in the runner, because the normalisation drops
+  // their low bits before any port sees them.
+  always @(posedge clk) begin
+    if (tracker.correlation_valid) begin
+      $fdisplay(correlation_file, "%0d %0d %0d", tracker.correlation_entry, tracker.correlation_real,
+                tracker.correlation_imag);
+    end
+  end
+
   always @(posedge clk) begin
     read_pending <= lane_check;
     lane_entry_q <= lane_entry;
@@ -131,8 +143,15 @@ module tracker_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors) || !$value$plusargs("rows=%d", rows) || !$value$plusargs("slots=%d", slots)
-        || !$value$plusargs("port_writes=%d", expected_port_writes) || rows > CYCLES) begin
+        || !$value$plusargs("port_writes=%d", expected_port_writes) || !$value$plusargs("correlations=%s", correlations)
+        || rows > CYCLES) begin
       $display("missing or wrong plusargs");
+      $display("FAIL");
+      $finish;
+    end
+    correlation_file = $fopen(correlations, "w");
+    if (correlation_file == 0) begin
+      $display("cannot write %s", correlations);
       $display("FAIL");
       $finish;
     end
@@ -141,6 +160,7 @@ module tracker_tb;
     @(posedge clk);
     $display("tracker: %0d lane reads, %0d errors, %0d register-port writes, %0d latency reports, worst phasor latency %0d",
              reads, errors, port_writes, latency_reports, latency_worst);
+    $fclose(correlation_file);
     if (errors == 0 && collisions == 0 && port_writes == expected_port_writes && latency_reports == slots && latency_worst <= 44) begin
       $display("PASS");
     end else begin

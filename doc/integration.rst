@@ -408,6 +408,11 @@ Known limits
 - The ``RF_PHASOR`` window holds at most 32 entries, which covers SBG up to 16 of the architecture's
   range of 8 to 24. The block is built at SBG 8 (16 entries). A build above SBG 16 would need the
   window moved.
+- On the release 1.3 layout, the first and last flops of scan chains 1 and 2 are clocked up to
+  70.2 ps before the mean ``clk`` arrival at SS, and ``ingest.dmrs_last``, which takes ``re_tag``,
+  about 60 ps after it, against the 50.85 ps that the port budgets allow for. The ``re_tag`` input
+  and the ``scan_in`` and ``scan_out`` ports of those chains therefore have up to about 20 ps less
+  margin than their budgets state.
 - The SRAMs have typical-only timing views. Every timing and power figure that rests on them is an
   estimate.
 - The hold margin at the fast corner is thin (see the runs record).
@@ -464,9 +469,11 @@ rebuilding it. The views are built, not committed.
    * - ``sapodilla_eq_rc_nominal.spef``
      - parasitics of the final layout at the nominal RC corner
    * - ``func.sdc``, ``shift.sdc``
-     - constraints of each mode, every value resolved
+     - constraints of each mode, every value resolved; ``shift.sdc`` holds ``test_mode`` and the scan
+       flops' SE at 1 and leaves the clock gates' SE free, so every register has a clock
    * - ``timing_MODE_CORNER.rpt``
-     - setup at SS and hold at FF of each mode, timed from the views
+     - setup at SS and hold at FF of each mode, timed from the views, with the number of endpoints and
+       chain links that have a slack
    * - ``abstract_check.rpt``, ``sdc_readback_MODE_CORNER.rpt``
      - results of the checks on the abstract and the constraints
 

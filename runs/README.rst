@@ -188,7 +188,7 @@ timing views are estimates.
      - 0 (router and sign-off)
      - 142,249 in the final netlist (130,189 synthesized), SLVT 10.10%; 38.87 mW outside the SRAMs
      - 306.18 x 153.09
-   * - :doc:`functional_eco` (release 1.3, in progress)
+   * - :doc:`functional_eco` (release 1.3 as an ECO, not released)
      - b5a7723 with the resynchronization patch (``eco/``)
      - functional ECO on the ninth route's final database: 81 gates, 138 nets rerouted by the ECO and
        369 by the router's later passes, 10 Vt swaps; sign-off of both ECO configurations (27 checks
@@ -210,4 +210,16 @@ timing views are estimates.
      - 0
      - 0 (router)
      - 142,885 in the final netlist (131,791 synthesized), SLVT 9.74%
+     - 306.18 x 153.09
+   * - :doc:`eleventh_route` (release 1.3)
+     - 2321682, SBG 8
+     - every stage to GDS from an empty build folder, detailed route restarted once from global route;
+       sign-off of both configurations, each failing only the port skew of ``clk`` (chain ends on
+       early tracker branches), which is in ``signoff/pending``
+     - -3.0 at the tree stage; -10.1 at global route; +14.8 at sign-off
+     - -0.07 at global route; 0 at sign-off
+     - +10.7 ps at FF (sign-off, a chain link)
+     - 0
+     - 0 (router and sign-off)
+     - 137,278 in the final netlist (131,912 synthesized), SLVT 9.14%; 38.03 mW outside the SRAMs
      - 306.18 x 153.09

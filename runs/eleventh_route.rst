@@ -106,6 +106,11 @@ synthesized and the final netlist:
      - 72.4 mW (38.0 mW outside the SRAMs; estimate)
      - not run
 
+With the miss listed in ``signoff/pending``, a second whole run of each configuration at commit
+78c2d65 (the layout's inputs unchanged) ended SIGNOFF OPEN: 28 checks pass in the locked bench's
+configuration and 29 in the resynchronization configuration, the record check (18 of 18 figures)
+among them, and clocks is open.
+
 The check that fails is the port skew of ``clk``::
 
     fail port_skew/func/SS/clk: 0.070204 ns (at most 0.05085), tracker.product_real_low[0]$_DFF_P_/CLK

@@ -62,8 +62,8 @@ which ended SIGNOFF OPEN in a second run at the same commit (29 checks pass, the
 faults checks among them; clocks open). The one check that fails in both, clocks, is the port skew of three chain ends and
 one `re_tag` register (Open items). The hand-off views (`make views`) give setup +14.8 ps at SS and hold +10.7 ps at FF in
 the functional mode, and +5,020.4 ps and +10.7 ps in the shift mode, from the views alone, with every
-chain link timed; the abstract check passes, and `make views-check-bad` fails on each bad views
-folder, the shift constraints of release 1.2 among them (14,037 of 15,011 links untimed). No
+chain link timed; the abstract check passes, and `make views-check-bad` passes, so the check fails on each bad
+views folder, the shift constraints of release 1.2 among them (14,037 of 15,011 links untimed). No
 `--release` run was made, since an item is open. Against release 1.2 it has 217 more registers (the
 tracker's slot configuration and its own gain per entry, and the ingest's take pulse), 137,278 cells
 in the final netlist against 142,249, and setup +14.8 ps against +9.1 ps.

@@ -40,6 +40,26 @@ def status_word(tag_errors=0, late=0, bypass=0):
     return min(tag_errors, 255) | (min(late, 255) << 8) | (min(bypass, 255) << 16)
 
 
+class FlatChannel:
+    """One gain per antenna on every subcarrier, turned by a fixed angle, with white noise if noise_sigma is set."""
+
+    def __init__(self, gains, turn=0.0, amplitude=800.0, noise_sigma=0.0):
+        self.gains = np.asarray(gains, dtype=complex)
+        self.turn = turn
+        self.amplitude = amplitude
+        self.noise_sigma = noise_sigma
+
+    def turned(self, angle):
+        return FlatChannel(self.gains, self.turn + angle, self.amplitude, self.noise_sigma)
+
+    def receive(self, rng, points, slot, symbol):
+        clean = points[:, None] * self.gains[None, :] * np.exp(1j * self.turn) * self.amplitude
+        if not self.noise_sigma:
+            return clean
+        noise = rng.normal(size=clean.shape) + 1j * rng.normal(size=clean.shape)
+        return clean + noise * self.noise_sigma
+
+
 class Run:
     """Stimulus, expected LLRs, resets and register accesses of one bench run."""
 
@@ -55,6 +75,8 @@ class Run:
         self.model = SapodillaModel(SBG)
         self.blocks = {}
         self.channels = None
+        self.settings = []
+        self.phasors = {}
 
     # STIMULUS
 
@@ -67,7 +89,7 @@ class Run:
         return self.blocks[name]
 
     def slot(self, slot, block, modulation=st.QAM64, nsym=12, rv=0, new_block=0, k0=20, start_symbol=1,
-             llr_scale=63, late=False, full_scale=False, source=None, rails=()):
+             llr_scale=63, late=False, full_scale=False, source=None, rails=(), channel=None):
         source = slot % 2 if source is None else source
         c_init = st.c_init_of(slot, start_symbol, N_ID[source])
         word = st.pack_descriptor(c_init, k0, slot, source, rv, new_block, modulation, nsym, start_symbol, llr_scale)
@@ -75,7 +97,8 @@ class Run:
         if full_scale:
             dmrs, data = st.full_scale_grid(points, c_init, k0, nsym)
         else:
-            dmrs, data = st.slot_grid(self.rng, self.channels[source], slot, c_init, k0, start_symbol, points, nsym)
+            channel = self.channels[source] if channel is None else channel
+            dmrs, data = st.slot_grid(self.rng, channel, slot, c_init, k0, start_symbol, points, nsym)
 
         # DMRS pairs at the rails: antenna 0 in phase with the DMRS point and antenna 1 a quarter turn ahead, so
         # that the descrambled sums of 0I and 1Q reach 4094 and both LS estimates saturate at 2047.
@@ -132,8 +155,22 @@ class Run:
             self.segment += 1
 
     def access(self, op, address, wdata=0, expect=0, mask=0xFFFFFFFF, alt=0, trigger=AFTER_PREVIOUS, index=0):
+        """expect may be a function, called once the model has run."""
         self.accesses.append((op, trigger, index, address, wdata, expect, mask, alt))
         return len(self.accesses) - 1
+
+    def read_entry(self, entry, slot, symbol, trigger=AFTER_PREVIOUS, index=0):
+        """Read RF_PHASOR(entry) and RF_GAIN_READ, expecting the model's values of that slot's data symbol."""
+        def value():
+            return self.phasors[slot][symbol][entry % SBG]
+
+        self.access(READ, RF_PHASOR + 4 * entry, expect=lambda: value()[0] & 0xFFF | (value()[1] & 0xFFF) << 12,
+                    trigger=trigger, index=index)
+        self.access(READ, RF_GAIN_READ, expect=lambda: value()[2])
+
+    def configure(self, at, **settings):
+        """Change the model's GAIN_INIT or LOOP fields from the pair at index at on."""
+        self.settings.append((at, settings))
 
     # MODEL
 
@@ -157,7 +194,10 @@ class Run:
                     fresh.append(cursor)
                 cursor += 1
 
-        for item in self.items:
+        for position, item in enumerate(self.items):
+            for at, settings in self.settings:
+                if at == position:
+                    model.config.update(settings)
             if item[0] != segment:
                 segment = item[0]
                 model.compute_reset()
@@ -179,7 +219,10 @@ class Run:
             if late_item and model.ingest.waiting():
                 released.add(item[1])
                 push()
+            entries = model.entries
             result = model.accept(item[3], item[4], item[5])
+            if model.entries is not entries:
+                self.phasors[model.descriptor["slot"]] = model.entries
             if late_item:
                 released.add(item[1])
             if len(model.ingest.queue) < depth:
@@ -238,6 +281,7 @@ class Run:
 
         lines = [HEADER]
         for op, trigger, index, address, wdata, expect, mask, alt in self.accesses:
+            expect = expect() if callable(expect) else expect
             word = (op << 156) | (trigger << 152) | (index << 136) | (address << 128) | (wdata << 96)
             lines.append(f"{word | (expect << 64) | (mask << 32) | alt:040x}\n")
         lines.append(f"{END << 156:040x}\n")
@@ -767,6 +811,74 @@ def lost_cut_data():
     return run.finish(status=status_word(tag_errors=1))
 
 
+def lost_cut_dmrs_end():
+    run = Run("lost_cut_dmrs_end", 33)
+    antennas = (0.8 + 0.3j, -0.4 + 0.7j)
+    previous = FlatChannel(antennas, turn=1.1)
+    cut = FlatChannel(antennas, turn=-0.6, noise_sigma=12.0)
+
+    # B's DMRS pair 0 cuts A in the cycle after A's last DMRS pair. B follows P and C follows A, so every
+    # subband of A must stay with source 0 and B's must be measured against P.
+    run.slot(4, "P", st.QAM16, nsym=1, new_block=1, k0=0, start_symbol=2, source=1, channel=previous)
+    first = run.slot(5, "A", st.QAM16, nsym=3, new_block=1, source=0, channel=cut)
+    run.cut(run.item_of(first, 1, 0))
+    run.slot(6, "B", st.QAM16, nsym=2, new_block=1, k0=0, start_symbol=2, source=1, channel=previous.turned(0.3))
+    run.slot(7, "C", st.QAM16, nsym=1, new_block=1, source=0, channel=cut.turned(0.4))
+
+    # A's DMRS pair 0 waits for the lead of B's descriptor, so that B's pair 0 is not held for its own.
+    run.items[first][1] = 2
+
+    for entry in range(2 * SBG):
+        slot, symbol = (7, 1) if entry < SBG else (6, 2)
+        run.read_entry(entry, slot, symbol, trigger=AT_END if entry == 0 else AFTER_PREVIOUS)
+    return run.finish(status=status_word(tag_errors=1))
+
+
+def lost_cut_config():
+    run = Run("lost_cut_config", 34)
+    clean = FlatChannel((0.7 - 0.5j, 0.2 + 0.9j), turn=0.5)
+    old, new = 481, 3247
+    run.access(WRITE, GAIN_INIT, old)
+    run.configure(0, init_gain=old)
+
+    # B's jump done at its DMRS pair 0
+    # Each A is a first slot without residual noise, so every gain of A is the GAIN_INIT that A took. The write
+    # of the new value is requested a few cycles after A's DMRS pair 0, and B's pair 0 cuts A right after its
+    # last DMRS pair.
+    first = run.slot(1, "A", st.QAM16, nsym=3, new_block=1, source=0, channel=clean)
+    run.cut(run.item_of(first, 1, 0))
+    second = run.slot(2, "B", st.QAM16, nsym=12, new_block=1, k0=0, start_symbol=2, source=1,
+                      channel=clean.turned(0.2))
+    run.access(WRITE, GAIN_INIT, new, trigger=AT_ITEM, index=first + 2)
+    run.configure(second, init_gain=new)
+    restore = run.item_of(second, 1, 0)
+    run.access(WRITE, GAIN_INIT, old, trigger=AT_ITEM, index=restore)
+    run.configure(restore, init_gain=old)
+    for entry in range(2 * SBG):
+        run.read_entry(entry, 1 if entry < SBG else 2, 1)
+
+    # B's jump not done, so its DMRS pair 0 waits inside the block
+    # A's DMRS pair 0 waits for the lead of B's descriptor. The write is requested later in A's DMRS symbol.
+    third = run.slot(4, "A", st.QAM16, nsym=3, new_block=1, source=0, channel=clean)
+    run.cut(run.item_of(third, 1, 0))
+    fourth = run.slot(5, "B", st.QAM16, nsym=2, new_block=1, k0=259, start_symbol=2, source=1,
+                      channel=clean.turned(0.2))
+    run.items[third][1] = 3
+    run.access(WRITE, GAIN_INIT, new, trigger=AT_ITEM, index=third + 15)
+    run.configure(fourth, init_gain=new)
+    for entry in range(2 * SBG):
+        run.read_entry(entry, 4 if entry < SBG else 5, 1, trigger=AT_END if entry == 0 else AFTER_PREVIOUS)
+
+    # The second B waits for its jump and so counts as late, but the model counts pairs, not the idle cycles
+    # before that A, and takes the jump as done. The late count is masked.
+    run.access(READ, STATUS, expect=status_word(tag_errors=2), mask=0xFF00FF, trigger=AT_END)
+    run.finish()
+    assert (run.model.tag_errors, run.model.bypass_slots) == (2, 0), f"{run.name}: status"
+    assert {entry[2] for slot in (1, 4) for entry in run.phasors[slot][1]} == {old}, f"{run.name}: gain of A"
+    assert {entry[2] for slot in (2, 5) for entry in run.phasors[slot][1]} == {new}, f"{run.name}: gain of B"
+    return run
+
+
 def lost_wrong():
     run = Run("lost_wrong", 30, stall_percent=30)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
@@ -826,7 +938,7 @@ def lost_two():
 RUNS = {function.__name__: function for function in (
     workload, backpressure, new_block, repetitions, k0_sweep, first_slot, tag_error, register_traffic,
     reset_compute, reset_register, reset_min_length, reset_transfer, lost_dmrs, lost_slot, lost_late, lost_many,
-    lost_reset, lost_cut_dmrs, lost_cut_data, lost_wrong, lost_sixteen,
+    lost_reset, lost_cut_dmrs, lost_cut_data, lost_cut_dmrs_end, lost_cut_config, lost_wrong, lost_sixteen,
     lost_two)}
 
 

@@ -198,7 +198,8 @@ checks:
 	cd tests/formal && sby -f --prefix $(CHECKS)/formal/regfile regfile.sby
 	for test in tests/unit/lane/test_lane.py tests/unit/combiner/test_combiner.py tests/unit/demapper/test_demapper.py \
 		tests/unit/estimator/run_estimator.py tests/unit/estimator/run_bypass.py tests/unit/ingest/run_ingest.py \
-		tests/unit/ingest/run_reset.py tests/unit/ingest/run_late.py tests/unit/cordic/run.py tests/unit/tracker/run.py tests/unit/tracker/run_reset.py; do python3 $$test || exit 1; done
+		tests/unit/ingest/run_reset.py tests/unit/ingest/run_late.py tests/unit/cordic/run.py tests/unit/tracker/run.py tests/unit/tracker/run_reset.py \
+		tests/bench/run.py; do python3 $$test || exit 1; done
 	tests/unit/llr_output/run.sh
 	tests/unit/register_port/run.sh
 

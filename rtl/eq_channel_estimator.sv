@@ -16,6 +16,8 @@ module eq_channel_estimator
 
   // DMRS SYMBOL
   input  logic        slot_dmrs_start,
+  input  logic        slot_parity,
+  input  logic        dmrs_source,
   input  logic        dmrs_valid,
   input  logic [6:0]  dmrs_pair,
   input  logic [47:0] dmrs_data,
@@ -36,7 +38,9 @@ module eq_channel_estimator
   output logic [16:0] sb_sum1_i,
   output logic [16:0] sb_sum1_q,
   output logic [15:0] sb_noise,
-  output logic        sb_last
+  output logic        sb_last,
+  output logic        sb_source,
+  output logic        sb_slot     // slot parity of the pairs summed
 );
 
   localparam int LAST_PAIR = PAIRS - 1;
@@ -246,6 +250,8 @@ module eq_channel_estimator
 
   logic [6:0] pair_descrambled;
   logic [6:0] pair_ls;
+  logic [1:0] slot_descrambled;
+  logic [1:0] slot_ls;
   logic [6:0] center_smooth;
   logic [6:0] center_stats;
   logic [6:0] address_words;
@@ -312,6 +318,7 @@ module eq_channel_estimator
                                 + 14'({chip_i & ~chip_q, chip_i ^ ~chip_q});
     end
     pair_descrambled <= dmrs_pair;
+    slot_descrambled <= {dmrs_source, slot_parity};
   end
 
   // LEAST-SQUARES PRODUCT AND ROUNDING
@@ -342,11 +349,13 @@ module eq_channel_estimator
       end
     end
     pair_ls <= pair_descrambled;
+    slot_ls <= slot_descrambled;
   end
 
   // SMOOTHING WINDOW
   logic signed [11:0] left [4];
   logic signed [11:0] center [4];
+  logic [1:0]         slot_center;
   logic               window_clk;
 
   clock_gate window_gate (
@@ -361,6 +370,7 @@ module eq_channel_estimator
       left[k] <= pair_ls == 7'd0 ? ls[k] : center[k];
       center[k] <= ls[k];
     end
+    slot_center <= slot_ls;
   end
 
   // SMOOTHING AND RESIDUAL
@@ -368,6 +378,7 @@ module eq_channel_estimator
   // the smoothed value instead of after it.
   logic signed [11:0] smooth [4];
   logic signed [11:0] residual [4];
+  logic [1:0]         slot_smooth;
   logic               smooth_clk;
 
   clock_gate smooth_gate (
@@ -389,6 +400,7 @@ module eq_channel_estimator
       residual[k] <= difference[13:2];
     end
     center_smooth <= flush_smooth ? LAST_PAIR[6:0] : pair_ls - 7'd1;
+    slot_smooth <= slot_center;
   end
 
   // RESIDUAL SQUARES
@@ -398,6 +410,7 @@ module eq_channel_estimator
   logic        [4:0]  subband_count;
   logic        [4:0]  subband_stats;
   logic        [4:0]  subband_smooth;
+  logic [1:0]         slot_stats;
   logic               stats_clk;
 
   assign subband_smooth = center_smooth == 7'd0 ? 5'd0 : subband_count;
@@ -416,6 +429,7 @@ module eq_channel_estimator
     end
     center_stats <= center_smooth;
     subband_stats <= subband_smooth;
+    slot_stats <= slot_smooth;
   end
 
   always_ff @(posedge clk) begin
@@ -434,6 +448,7 @@ module eq_channel_estimator
   logic        [27:0] noise_carry;
   logic        [6:0]  center_pair;
   logic        [4:0]  subband_pair;
+  logic [1:0]         slot_pair;
   logic               pair_clk;
 
   clock_gate pair_gate (
@@ -474,6 +489,7 @@ module eq_channel_estimator
     {noise_carry, noise_sum} <= add3(fourth[0], fourth[1], fourth[2]);
     center_pair <= center_stats;
     subband_pair <= subband_stats;
+    slot_pair <= slot_stats;
   end
 
   // SUBBAND TOTALS
@@ -481,6 +497,7 @@ module eq_channel_estimator
   logic        [27:0] noise_total;
   logic        [6:0]  center_total;
   logic        [4:0]  subband_total;
+  logic [1:0]         slot_total;
   logic               total_clk;
 
   clock_gate total_gate (
@@ -497,6 +514,7 @@ module eq_channel_estimator
     noise_total <= noise_sum + noise_carry;
     center_total <= center_pair;
     subband_total <= subband_pair;
+    slot_total <= slot_pair;
   end
 
   // SUBBAND OUTPUT
@@ -515,6 +533,7 @@ module eq_channel_estimator
   always_ff @(posedge output_clk) begin
     sb_index <= subband_total;
     sb_last <= subband_total == 5'(SUBBANDS - 1);
+    {sb_source, sb_slot} <= slot_total;
     sb_sum0_i <= sum_total[0];
     sb_sum0_q <= sum_total[1];
     sb_sum1_i <= sum_total[2];

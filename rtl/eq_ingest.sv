@@ -32,6 +32,7 @@ module eq_ingest
   output logic [47:0]            dmrs_data,
   output logic                   dmrs_last,
   output logic                   slot_dmrs_start,
+  output logic                   slot_parity,          // toggles with each slot start
   output logic                   slot_config_take,
   output logic                   dmrs_source,
   output logic [7:0]             dmrs_slot,
@@ -226,6 +227,7 @@ module eq_ingest
       dmrs_valid <= 1'b0;
       dmrs_last <= 1'b0;
       slot_dmrs_start <= 1'b0;
+      slot_parity <= 1'b0;
       slot_config_take <= 1'b0;
       data_valid <= 1'b0;
       data_accept <= 1'b0;
@@ -295,6 +297,7 @@ module eq_ingest
       dmrs_valid <= begin_slot | (slot_accept & symbol == 4'd0);
       dmrs_last <= slot_accept & symbol == 4'd0 & pair == LAST_PAIR[6:0];
       slot_dmrs_start <= begin_slot;
+      slot_parity <= slot_parity ^ begin_slot;
       // the cycle after a slot's DMRS pair 0 is accepted, also when its start is held for the jump
       slot_config_take <= start_slot | hold_start;
       data_valid <= slot_accept & symbol != 4'd0;

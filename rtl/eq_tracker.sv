@@ -14,7 +14,10 @@ module eq_tracker #(
   input  logic signed [16:0]    sb_sum1_q,
   input  logic [15:0]           sb_noise,
   input  logic                  sb_last,
+  input  logic                  sb_source,
+  input  logic                  sb_slot,
   input  logic                  slot_dmrs_start,
+  input  logic                  slot_parity,
   input  logic                  slot_config_take,
   input  logic                  dmrs_source,
   input  logic [7:0]            dmrs_slot,
@@ -98,16 +101,14 @@ module eq_tracker #(
   logic [8:0] ref_k0    [2];
   logic [3:0] ref_start [2];
   logic       loop_init [2];
-  logic       slot_open;
+  logic       dmrs_open;     // the newest slot's DMRS symbol is incomplete
   logic       slot_source;
   logic [3:0] slot_nsym;
-  logic       slot_first;
-  logic       slot_loop_init;
   logic       abandoned;
   logic       reference_usable;
   logic       first_slot;
 
-  assign abandoned = slot_open && slot_source == dmrs_source;
+  assign abandoned = dmrs_open && slot_source == dmrs_source;
   assign reference_usable = ref_valid[dmrs_source] && !abandoned;
   assign first_slot = !reference_usable
                       || (dmrs_slot - ref_slot[dmrs_source]) != 8'd2
@@ -123,14 +124,12 @@ module eq_tracker #(
         ref_start[k] <= 4'd0;
         loop_init[k] <= 1'b0;
       end
-      slot_open <= 1'b0;
+      dmrs_open <= 1'b0;
       slot_source <= 1'b0;
       slot_nsym <= 4'd0;
-      slot_first <= 1'b1;
-      slot_loop_init <= 1'b0;
     end else if (slot_dmrs_start) begin
       // a slot cut during its DMRS symbol leaves part of its references updated
-      if (slot_open) begin
+      if (dmrs_open) begin
         ref_valid[slot_source] <= 1'b0;
       end
       ref_valid[dmrs_source] <= 1'b1;
@@ -138,13 +137,11 @@ module eq_tracker #(
       ref_k0[dmrs_source] <= dmrs_k0;
       ref_start[dmrs_source] <= dmrs_start_symbol;
       loop_init[dmrs_source] <= first_slot;
-      slot_open <= 1'b1;
+      dmrs_open <= 1'b1;
       slot_source <= dmrs_source;
       slot_nsym <= dmrs_nsym;
-      slot_first <= first_slot;
-      slot_loop_init <= loop_init[dmrs_source];
-    end else if (sb_valid && sb_last) begin
-      slot_open <= 1'b0;
+    end else if (dmrs_last) begin
+      dmrs_open <= 1'b0;
     end
   end
 
@@ -153,17 +150,40 @@ module eq_tracker #(
   // the whole slot. A register-port write reaches the configuration registers through the request's
   // synchronizer, at least three clk edges after cfg_req rises, so a write whose request rose after the
   // acceptance is never taken by that slot.
-  logic [3:0]  slot_kp_shift;
-  logic [3:0]  slot_ki_shift;
-  logic [3:0]  slot_nf_shift;
-  logic [11:0] slot_init_gain;
+  typedef struct packed {
+    logic        first;
+    logic        loop_init;
+    logic [11:0] init_gain;
+    logic [3:0]  nf_shift;
+    logic [3:0]  ki_shift;
+    logic [3:0]  kp_shift;
+  } slot_context_t;
+
+  typedef struct packed {
+    logic       first;
+    logic       loop_init;
+    logic [3:0] ki_shift;
+    logic [3:0] kp_shift;
+  } loop_settings_t;
+
+  logic [23:0]   taken_config;
+  logic [23:0]   start_config;
+  slot_context_t slot_context [2];
 
   always_ff @(posedge clk) begin
     if (slot_config_take) begin
-      slot_kp_shift <= kp_shift;
-      slot_ki_shift <= ki_shift;
-      slot_nf_shift <= nf_shift;
-      slot_init_gain <= init_gain;
+      taken_config <= {init_gain, nf_shift, ki_shift, kp_shift};
+    end
+  end
+
+  assign start_config = slot_config_take ? {init_gain, nf_shift, ki_shift, kp_shift} : taken_config;
+
+  // The estimator's last subbands of a slot arrive after the next slot has started, so each subband
+  // looks up its own slot's context by the parity it carries. Two slot starts lie at least one Gold jump
+  // apart, so a context is never replaced while its subbands are still arriving.
+  always_ff @(posedge clk) begin
+    if (slot_dmrs_start) begin
+      slot_context[slot_parity] <= {first_slot, loop_init[dmrs_source], start_config};
     end
   end
 
@@ -221,7 +241,7 @@ module eq_tracker #(
   logic [INDEX_BITS-1:0] loop_entry;
   logic [31:0]           loop_value;
 
-  assign sb_entry = entry_of(slot_source, sb_index);
+  assign sb_entry = entry_of(sb_source, sb_index);
   assign read_entry = sb_valid ? sb_entry : rewrite_entry;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : state
@@ -308,6 +328,7 @@ module eq_tracker #(
   logic [31:0]           capture_loop;
   logic [INDEX_BITS-1:0] capture_entry;
   logic                  capture_last;
+  slot_context_t         capture_context;
 
   clock_gate capture_gate (
     .clk       (clk),
@@ -330,6 +351,7 @@ module eq_tracker #(
     capture_loop <= read_loop;
     capture_entry <= sb_entry;
     capture_last <= sb_last;
+    capture_context <= slot_context[sb_slot];
   end
 
   // CORRELATION
@@ -421,6 +443,7 @@ module eq_tracker #(
   logic               correlation_clk;
   logic [INDEX_BITS-1:0] correlation_entry;
   logic               correlation_last;
+  loop_settings_t     correlation_settings;
 
   assign sum_real = accumulate(product_first ? 36'sd0 : accumulator_real, product_real_low, product_real_high);
   assign sum_imag = accumulate(product_first ? 36'sd0 : accumulator_imag, product_imag_low, product_imag_high);
@@ -454,6 +477,8 @@ module eq_tracker #(
     if (phase[3]) begin
       correlation_entry <= capture_entry;
       correlation_last <= capture_last;
+      correlation_settings <= {capture_context.first, capture_context.loop_init, capture_context.ki_shift,
+                               capture_context.kp_shift};
     end
   end
 
@@ -472,6 +497,7 @@ module eq_tracker #(
   logic                  norm_valid;
   logic [INDEX_BITS-1:0] norm_entry;
   logic                  norm_last;
+  loop_settings_t        norm_settings;
 
   assign sign_change = 35'(correlation_real ^ (correlation_real >>> 1)) | 35'(correlation_imag ^ (correlation_imag >>> 1));
 
@@ -496,6 +522,7 @@ module eq_tracker #(
     norm_shift <= shift;
     norm_entry <= correlation_entry;
     norm_last <= correlation_last;
+    norm_settings <= correlation_settings;
   end
 
   // NOISE FILTER
@@ -520,7 +547,7 @@ module eq_tracker #(
     noise_difference <= signed'({1'b0, capture_noise}) - signed'({1'b0, capture_nf});
   end
 
-  assign noise_filtered = 17'(signed'({1'b0, capture_nf}) + (noise_difference >>> slot_nf_shift));
+  assign noise_filtered = 17'(signed'({1'b0, capture_nf}) + (noise_difference >>> capture_context.nf_shift));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -533,7 +560,7 @@ module eq_tracker #(
   // the filter stays within [0, 65535], so no clamp is needed
   always_ff @(posedge clk) begin
     gain_entry <= capture_entry;
-    gain_noise <= slot_first ? capture_noise : noise_filtered[15:0];
+    gain_noise <= capture_context.first ? capture_noise : noise_filtered[15:0];
   end
 
   assign noise_write = gain_valid;
@@ -623,7 +650,8 @@ module eq_tracker #(
     if (norm_valid) begin
       vector_x <= 16'(correlation_real >>> norm_shift);
       vector_y <= 16'(correlation_imag >>> norm_shift);
-      vector_tag.gain <= 12'd0;
+      // only rotations use the gain field, so a vector request carries its slot's loop settings there
+      vector_tag.gain <= 12'(norm_settings);
       vector_tag.final_write <= norm_last;
       vector_tag.zero <= 1'b0;
       vector_tag.entry <= norm_entry;
@@ -631,7 +659,7 @@ module eq_tracker #(
     if (gain_valid) begin
       linear_mantissa <= noise_mantissa;
       linear_exponent <= noise_exponent;
-      linear_tag.gain <= 12'd0;
+      linear_tag.gain <= capture_context.init_gain;
       linear_tag.final_write <= 1'b0;
       linear_tag.zero <= gain_noise == 16'd0;
       linear_tag.entry <= gain_entry;
@@ -708,7 +736,7 @@ module eq_tracker #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       if (result_valid && result_mode == LINEAR && result_tag.entry[2:0] == 3'(c)) begin
-        context_gain[c] <= result_tag.zero ? slot_init_gain : result_gain;
+        context_gain[c] <= result_tag.zero ? result_tag.gain : result_gain;
       end
     end
   end
@@ -721,6 +749,7 @@ module eq_tracker #(
   logic signed [15:0]    measure_integ;
   logic [INDEX_BITS-1:0] measure_entry;
   logic                  measure_last;
+  loop_settings_t        measure_settings;
 
   // 37449 = 2^15 + 2^12 + 2^9 + 2^6 + 2^3 + 1, summed in carry-save form with the rounding constant
   always_comb begin
@@ -749,6 +778,7 @@ module eq_tracker #(
     {measure_est, measure_integ} <= context_loop[result_tag.entry[2:0]];
     measure_entry <= result_tag.entry;
     measure_last <= result_tag.final_write;
+    measure_settings <= result_tag.gain[9:0];
   end
 
   // LOOP FILTER
@@ -759,6 +789,7 @@ module eq_tracker #(
   logic signed [15:0]    error_integ;
   logic [INDEX_BITS-1:0] error_entry;
   logic                  error_last;
+  loop_settings_t        error_settings;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -775,6 +806,7 @@ module eq_tracker #(
     error_integ <= measure_integ;
     error_entry <= measure_entry;
     error_last <= measure_last;
+    error_settings <= measure_settings;
   end
 
   logic                  update_valid;
@@ -784,12 +816,14 @@ module eq_tracker #(
   logic signed [15:0]    update_init_angle;
   logic [INDEX_BITS-1:0] update_entry;
   logic                  update_last;
+  logic                  update_first;
+  logic                  update_loop_init;
   logic signed [16:0]    error_integral;
   logic signed [16:0]    error_proportional;
   logic signed [16:0]    init_angle;
 
-  assign error_integral = error >>> slot_ki_shift;
-  assign error_proportional = error >>> slot_kp_shift;
+  assign error_integral = error >>> error_settings.ki_shift;
+  assign error_proportional = error >>> error_settings.kp_shift;
   assign init_angle = (17'sd7 - 17'(error_measure)) >>> 4;
 
   always_ff @(posedge clk) begin
@@ -807,6 +841,8 @@ module eq_tracker #(
     update_init_angle <= 16'(init_angle);
     update_entry <= error_entry;
     update_last <= error_last;
+    update_first <= error_settings.first;
+    update_loop_init <= error_settings.loop_init;
   end
 
   logic signed [18:0] est_sum;
@@ -828,11 +864,11 @@ module eq_tracker #(
     end else if (est_sum < -19'sd32768) begin
       angle_new = 16'sd2048;
     end
-    if (slot_first) begin
+    if (update_first) begin
       est_new = '0;
       integ_new = '0;
       angle_new = '0;
-    end else if (slot_loop_init) begin
+    end else if (update_loop_init) begin
       est_new = update_measure;
       integ_new = '0;
       angle_new = update_init_angle;

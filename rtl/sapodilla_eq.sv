@@ -103,6 +103,7 @@ module sapodilla_eq
   logic [47:0]            dmrs_data;
   logic                   dmrs_last;
   logic                   slot_dmrs_start;
+  logic                   slot_parity;
   logic                   slot_config_take;
   logic                   dmrs_source;
   logic [7:0]             dmrs_slot;
@@ -166,6 +167,7 @@ module sapodilla_eq
     .dmrs_data         (dmrs_data),
     .dmrs_last         (dmrs_last),
     .slot_dmrs_start   (slot_dmrs_start),
+    .slot_parity       (slot_parity),
     .slot_config_take  (slot_config_take),
     .dmrs_source       (dmrs_source),
     .dmrs_slot         (dmrs_slot),
@@ -220,6 +222,8 @@ module sapodilla_eq
   logic [16:0] sb_sum1_q;
   logic [15:0] sb_noise;
   logic        sb_last;
+  logic        sb_source;
+  logic        sb_slot;
   logic        read_first_symbol;
 
   assign read_first_symbol = data_symbol == 4'd1;
@@ -233,6 +237,8 @@ module sapodilla_eq
     .jump_k0           (jump_k0),
     .jump_done         (jump_done),
     .slot_dmrs_start   (slot_dmrs_start),
+    .slot_parity       (slot_parity),
+    .dmrs_source       (dmrs_source),
     .dmrs_valid        (dmrs_valid),
     .dmrs_pair         (dmrs_pair),
     .dmrs_data         (dmrs_data),
@@ -249,7 +255,9 @@ module sapodilla_eq
     .sb_sum1_i         (sb_sum1_i),
     .sb_sum1_q         (sb_sum1_q),
     .sb_noise          (sb_noise),
-    .sb_last           (sb_last)
+    .sb_last           (sb_last),
+    .sb_source         (sb_source),
+    .sb_slot           (sb_slot)
   );
 
   // RESYNCHRONIZATION
@@ -300,7 +308,10 @@ module sapodilla_eq
     .sb_sum1_q            (sb_sum1_q),
     .sb_noise             (sb_noise),
     .sb_last              (sb_last),
+    .sb_source            (sb_source),
+    .sb_slot              (sb_slot),
     .slot_dmrs_start      (slot_dmrs_start),
+    .slot_parity          (slot_parity),
     .slot_config_take     (slot_config_take),
     .dmrs_source          (dmrs_source),
     .dmrs_slot            (dmrs_slot),

@@ -12,6 +12,8 @@ module bypass_tb;
   logic [8:0]  jump_k0 = '0;
   logic        jump_done;
   logic        slot_dmrs_start = 1'b0;
+  logic        slot_parity = 1'b0;
+  logic        dmrs_source = 1'b0;
   logic        dmrs_valid = 1'b0;
   logic [6:0]  dmrs_pair = '0;
   logic [47:0] dmrs_data = '0;
@@ -29,6 +31,8 @@ module bypass_tb;
   logic [16:0] sb_sum1_q;
   logic [15:0] sb_noise;
   logic        sb_last;
+  logic        sb_source;
+  logic        sb_slot;
 
   eq_channel_estimator dut (.*, .scan_en(1'b0));
 

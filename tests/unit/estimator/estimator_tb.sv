@@ -44,6 +44,8 @@ module estimator_tb;
       .jump_k0           (jump_k0),
       .jump_done         (jump_done[v]),
       .slot_dmrs_start   (slot_dmrs_start),
+      .slot_parity       (1'b0),
+      .dmrs_source       (1'b0),
       .dmrs_valid        (dmrs_valid),
       .dmrs_pair         (dmrs_pair),
       .dmrs_data         (dmrs_data),
@@ -60,7 +62,9 @@ module estimator_tb;
       .sb_sum1_i         (sb_sum1_i[v]),
       .sb_sum1_q         (sb_sum1_q[v]),
       .sb_noise          (sb_noise[v]),
-      .sb_last           (sb_last[v])
+      .sb_last           (sb_last[v]),
+      .sb_source         (),
+      .sb_slot           ()
     );
   end
 

@@ -27,6 +27,7 @@ module reset_tb;
   logic [47:0] dmrs_data;
   logic        dmrs_last;
   logic        slot_dmrs_start;
+  logic        slot_parity;
   logic        slot_config_take;
   logic        dmrs_source;
   logic [7:0]  dmrs_slot;

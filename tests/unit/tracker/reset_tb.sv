@@ -31,7 +31,7 @@ module reset_tb;
   eq_tracker tracker (
     .clk, .rst, .scan_en(1'b0),
     .sb_valid, .sb_index, .sb_sum0_i, .sb_sum0_q, .sb_sum1_i, .sb_sum1_q, .sb_noise, .sb_last,
-    .slot_dmrs_start, .dmrs_source, .dmrs_slot, .dmrs_k0, .dmrs_start_symbol, .dmrs_nsym, .dmrs_last,
+    .sb_source(dmrs_source), .sb_slot(1'b0), .slot_dmrs_start, .slot_parity(1'b0), .dmrs_source, .dmrs_slot, .dmrs_k0, .dmrs_start_symbol, .dmrs_nsym, .dmrs_last,
     .data_valid(1'b0), .data_symbol(4'd0), .data_pair(7'd0),
     .kp_shift(4'd1), .ki_shift(4'd4), .nf_shift(4'd2), .init_gain(12'h100),
     .slot_config_take(slot_dmrs_start), .w0_enable, .w0_index, .w0_data, .phasor_latency, .phasor_latency_valid

@@ -121,12 +121,18 @@ def build_stimulus(scenario, sbg):
     model = Tracker(sbg)
     lines = []
     changes = {}
-    driven = dict(config=taken[0])
+    driven = dict(config=taken[0], parity=0, source=0)
 
     def emit(rst=0, dmrs_start=None, dmrs_last=0, sb=None, data=None, check=None, take=0, port=None):
         driven["config"] = changes.pop(len(lines), driven["config"])
         word = rst
         source, slot, k0, start, nsym = dmrs_start if dmrs_start else (0, 0, 0, 0, 0)
+        # the ingest's slot parity turns with the start, and the subbands carry their slot's source and parity
+        if rst:
+            driven["parity"] = 0
+        elif dmrs_start:
+            driven["parity"] ^= 1
+            driven["source"] = source
         word = (word << 1) | (1 if dmrs_start else 0)
         word = (word << 1) | source
         word = (word << 8) | slot
@@ -158,7 +164,8 @@ def build_stimulus(scenario, sbg):
         upper = (upper << 1) | (1 if port else 0)
         upper = (upper << 6) | entry
         upper = (upper << 36) | value
-        lines.append(f"{(upper << 178) | word:0{STIMULUS_BITS // 4}x}")
+        slot_bits = (driven["parity"] << 2) | (driven["source"] << 1) | driven["parity"]
+        lines.append(f"{(slot_bits << 246) | (upper << 178) | word:0{STIMULUS_BITS // 4}x}")
 
     for _ in range(6):
         emit(rst=1)

@@ -48,12 +48,16 @@ module tracker_tb;
   logic port_write;
   logic [5:0] port_index;
   logic [35:0] port_data;
+  logic slot_parity;
+  logic sb_source;
+  logic sb_slot;
 
   assign now = stimulus[cycle < rows ? cycle : rows - 1];
   assign {rst, slot_dmrs_start, dmrs_source, dmrs_slot, dmrs_k0, dmrs_start_symbol, dmrs_nsym, dmrs_last,
           sb_valid, sb_index, sb_sum0_i, sb_sum0_q, sb_sum1_i, sb_sum1_q, sb_noise, sb_last,
           data_valid, data_symbol, data_pair, lane_check, lane_entry, lane_expected} = now[177:0];
   assign {slot_config_take, kp_shift, ki_shift, nf_shift, init_gain, port_write, port_index, port_data} = now[245:178];
+  assign {slot_parity, sb_source, sb_slot} = now[248:246];
 
   logic [INDEX_BITS-1:0] r0_index;
   logic [35:0] r0_data, r1_data, r3_data;
@@ -68,8 +72,8 @@ module tracker_tb;
 
   eq_tracker #(.SBG(SBG)) tracker (
     .clk, .rst, .scan_en(1'b0),
-    .sb_valid, .sb_index, .sb_sum0_i, .sb_sum0_q, .sb_sum1_i, .sb_sum1_q, .sb_noise, .sb_last,
-    .slot_dmrs_start, .dmrs_source, .dmrs_slot, .dmrs_k0, .dmrs_start_symbol, .dmrs_nsym, .dmrs_last,
+    .sb_valid, .sb_index, .sb_sum0_i, .sb_sum0_q, .sb_sum1_i, .sb_sum1_q, .sb_noise, .sb_last, .sb_source, .sb_slot,
+    .slot_dmrs_start, .slot_parity, .dmrs_source, .dmrs_slot, .dmrs_k0, .dmrs_start_symbol, .dmrs_nsym, .dmrs_last,
     .data_valid, .data_symbol, .data_pair, .kp_shift, .ki_shift, .nf_shift, .init_gain,
     .slot_config_take, .w0_enable, .w0_index, .w0_data, .phasor_latency, .phasor_latency_valid
   );

@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-RUNS = ("lost_cut_dmrs_end", "lost_cut_config")
+RUNS = ("lost_cut_dmrs_end", "lost_cut_config", "lost_cut_loop", "lost_cut_dmrs_inflight")
 MODELS = ("sim/fakeram7_128x64.sv", "sim/fakeram_256x128.sv", "sim/ICGx1_ASAP7_75t_R.sv")
 
 

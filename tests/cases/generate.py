@@ -879,6 +879,64 @@ def lost_cut_config():
     return run
 
 
+def lost_cut_loop():
+    run = Run("lost_cut_loop", 35)
+    antennas = ((0.6 + 0.6j, -0.8 + 0.2j), (-0.3 + 0.9j, 0.7 + 0.4j))
+    new = 0x413
+
+    # Source 0 turns by 0.2, 0.9 and 0.3 rad from slot to slot and its residual noise changes, so that A's
+    # phase step, integrator and filtered noise all depend on the LOOP shifts that A takes.
+    plan = [(1, 0, 0.4, 12.0), (2, 1, -1.0, 12.0), (3, 0, 0.6, 10.0), (4, 1, -0.7, 30.0),
+            (5, 0, 1.5, 36.0), (6, 1, -0.1, 14.0), (7, 0, 1.8, 20.0)]
+    firsts = {}
+    for slot, source, turn, sigma in plan:
+        k0, start_symbol = (0, 2) if source else (20, 1)
+        channel = FlatChannel(antennas[source], turn, noise_sigma=sigma)
+        firsts[slot] = run.slot(slot, "A", st.QAM16, nsym=3 if slot in (5, 7) else 2, new_block=1, k0=k0,
+                                start_symbol=start_symbol, source=source, channel=channel)
+        if slot == 5:
+            run.cut(run.item_of(firsts[slot], 1, 0))
+    first, second = firsts[5], firsts[6]
+
+    # B's DMRS pair 0 cuts A in the cycle after A's last DMRS pair, and A's DMRS pair 0 waits for the lead of
+    # B's descriptor so that B starts at once. The LOOP write is requested early in A's DMRS symbol, so B and
+    # C take the new shifts and A keeps the reset ones, on which C builds.
+    run.items[first][1] = 5
+    run.access(WRITE, LOOP, new, trigger=AT_ITEM, index=first + 2)
+    run.configure(second, kp_shift=new & 0xF, ki_shift=new >> 4 & 0xF, nf_shift=new >> 8 & 0xF)
+    for entry in range(2 * SBG):
+        slot, symbol = (7, 3) if entry < SBG else (6, 2)
+        run.read_entry(entry, slot, symbol, trigger=AT_END if entry == 0 else AFTER_PREVIOUS)
+    run.access(READ, LOOP, expect=new)
+    run.finish(status=status_word(tag_errors=1))
+    assert all(entry[1] != 0 for entry in run.phasors[7][3]), f"{run.name}: C follows A"
+    return run
+
+
+def lost_cut_dmrs_inflight():
+    run = Run("lost_cut_dmrs_inflight", 36)
+    antennas = (0.5 - 0.8j, 0.9 + 0.1j)
+    previous = FlatChannel(antennas, turn=1.1)
+    cut = FlatChannel(antennas, turn=-0.9, noise_sigma=12.0)
+
+    # B's DMRS pair 0 cuts A right after A's DMRS pair 72, which completes A's subband 5, so that subband is
+    # still in the estimator when B starts. B's jump starts with A and takes 50 cycles at k0 0, so B's pair 0
+    # is not held. A leaves source 0 without a reference, and C is a first slot.
+    run.slot(4, "P", st.QAM16, nsym=1, new_block=1, k0=0, start_symbol=2, source=1, channel=previous)
+    first = run.slot(5, "A", st.QAM16, nsym=3, new_block=1, source=0, channel=cut)
+    run.cut(run.item_of(first, 0, 73))
+    run.slot(6, "B", st.QAM16, nsym=2, new_block=1, k0=0, start_symbol=2, source=1, channel=previous.turned(0.3))
+    run.slot(7, "C", st.QAM16, nsym=1, new_block=1, source=0, channel=cut.turned(0.4))
+    run.items[first][1] = 2
+
+    for entry in range(2 * SBG):
+        slot, symbol = (7, 1) if entry < SBG else (6, 2)
+        run.read_entry(entry, slot, symbol, trigger=AT_END if entry == 0 else AFTER_PREVIOUS)
+    run.finish(status=status_word(tag_errors=1))
+    assert {entry[:2] for entry in run.phasors[7][1]} == {(2047, 0)}, f"{run.name}: C is a first slot"
+    return run
+
+
 def lost_wrong():
     run = Run("lost_wrong", 30, stall_percent=30)
     run.set_channels(offsets=(100.0, 0.0), snr_db=30.0)
@@ -938,8 +996,8 @@ def lost_two():
 RUNS = {function.__name__: function for function in (
     workload, backpressure, new_block, repetitions, k0_sweep, first_slot, tag_error, register_traffic,
     reset_compute, reset_register, reset_min_length, reset_transfer, lost_dmrs, lost_slot, lost_late, lost_many,
-    lost_reset, lost_cut_dmrs, lost_cut_data, lost_cut_dmrs_end, lost_cut_config, lost_wrong, lost_sixteen,
-    lost_two)}
+    lost_reset, lost_cut_dmrs, lost_cut_data, lost_cut_dmrs_end, lost_cut_config, lost_cut_loop,
+    lost_cut_dmrs_inflight, lost_wrong, lost_sixteen, lost_two)}
 
 
 def main():

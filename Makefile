@@ -28,7 +28,8 @@ hash_synth = cat rtl/*.sv; echo '$(DONT_USE)'; \
 hash_floorplan = cat $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pdn.tcl; $(call config_section,FLOORPLAN)
 hash_place = cat $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl; $(call config_section,PLACEMENT)
-hash_cts = cat $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/hold_class.tcl; \
+hash_cts = cat $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/hold_class.tcl \
+	flow/port_registers.tcl flow/port_leaves.tcl; \
 	$(call config_section,CLOCK TREE)
 hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/layer_rc.tcl flow/hold_class.tcl; \
 	$(call config_section,ROUTING); $(call config_section,CLOCK TREE)

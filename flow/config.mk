@@ -73,6 +73,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SRAM_CLOCK_LEAD = 100
 export SRAM_CLOCK_REPEATER_SPACING = 50
 export SRAM_CLOCK_STAGE_DELAY = 40
+# Port registers are held within PORT_REGISTER_WINDOW ps of their mean clock arrival at the slow corner where
+# upsizing their leaf's buffers or a free leaf within PORT_REGISTER_LEAF_WINDOW ps of the mean and
+# PORT_REGISTER_LEAF_REACH um can do it (flow/port_leaves.tcl). Sign-off allows 50.85 ps at every corner, and the
+# eleventh route's routed arrivals lay up to 17 ps from those of its tree stage.
+export PORT_REGISTER_WINDOW = 15
+export PORT_REGISTER_LEAF_WINDOW = 6
+export PORT_REGISTER_LEAF_REACH = 40
 # Scan links within one clock leaf: routed hold lay at most 9.6 ps below its estimate (flow/hold_class.tcl).
 # Read by the tree stage and global route, so global route's hash takes this section too.
 export HOLD_SLACK_MARGIN_SAME_LEAF = 10

@@ -278,8 +278,38 @@ foreach entry $::sram_clock_pins {
     incr index
 }
 
+# PORT REGISTERS NEAR THE MEAN
+source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/port_leaves.tcl
+estimate_parasitics -placement
+set registers [port_registers 0]
+foreach line [port_register_summary $registers] {
+    puts "port registers from the tree: $line"
+}
+foreach clock {clk reg_clk} {
+    upsize_late_leaves $registers $clock $::env(PORT_REGISTER_WINDOW)
+}
+set registers [port_registers 0]
+foreach clock {clk reg_clk} {
+    move_port_registers $registers $clock $::env(PORT_REGISTER_WINDOW) $::env(PORT_REGISTER_LEAF_WINDOW) \
+        $::env(PORT_REGISTER_LEAF_REACH)
+}
+estimate_parasitics -placement
+set registers [port_registers 0]
+set ::port_register_target [dict create]
+foreach clock {clk reg_clk} {
+    dict set ::port_register_target $clock [port_register_mean $registers $clock]
+}
+foreach line [port_register_summary $registers] {
+    puts "port registers after the leaf repair: $line"
+}
+
 # SCAN CHAINS BY CLOCK LEAF
 source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+foreach line [port_register_summary [port_registers 1]] {
+    puts "port registers with the chain ends: $line"
+}
 
 # TIMING REPAIR
 # Port budgets count from the built tree, so the constraints are read again with the tree in place.

@@ -221,23 +221,65 @@ foreach domain {reg_clk clk} {
         error "scan_restitch: $domain sequence has [llength $ordered] flops after regrouping, [llength $sequence] before"
     }
 
-    # A chain ends on a flop whose output drives no port, because the scan_out buffer joins that net.
+    # CHAIN ENDS
+    # In the functional mode a chain's first flop takes scan_in and its last one drives scan_out, so both are
+    # port registers, which sign-off holds within 5% of the period of the mean clock arrival of all port
+    # registers. Left where the cut falls, the ends of two chains lay on the tracker's early gated branches, 55
+    # to 70 ps before that mean at the slow corner. Each chain therefore begins and ends on a free flop whose leaf
+    # lies near the mean of the functional port registers, the one nearest to its scan port. A last flop's output
+    # drives no port, because the scan_out buffer joins that net.
+    set target [dict get $::port_register_target $domain]
+    set candidates {}
+    foreach inst $ordered {
+        set leaf [dict get $leaf_of $inst]
+        if {[dict get $gate_of $leaf] ne $domain} continue
+        if {[llength [[[$inst findITerm QN] getNet] getBTerms]]} continue
+        lappend candidates [list $inst [expr {abs([dict get $arrival_of $leaf] - $target)}]]
+    }
+    set candidates [lsort -real -index 1 $candidates]
+    set ends [dict create]
+    foreach window {3 6 12 24} {
+        set near [lmap entry $candidates {expr {[lindex $entry 1] <= $window ? [lindex $entry 0] : [continue]}}]
+        if {[llength $near] >= 4 * [llength $domain_chains]} break
+    }
+    if {[llength $near] < 2 * [llength $domain_chains]} {
+        error "scan_restitch: $domain has [llength $near] free flops within $window ps of the port registers' mean"
+    }
+    foreach chain $domain_chains {
+        foreach {side port} [list first [dict get $chain scan_in] last [dict get $chain scan_out]] {
+            lassign [[scan_port_buffer $port] getLocation] px py
+            set best -1
+            set best_distance 1e18
+            for {set position 0} {$position < [llength $near]} {incr position} {
+                lassign [[lindex $near $position] getLocation] fx fy
+                set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+                if {$distance < $best_distance} {
+                    set best $position
+                    set best_distance $distance
+                }
+            }
+            dict set ends [dict get $chain index] $side [lindex $near $best]
+            set near [lreplace $near $best $best]
+        }
+    }
+    set chosen [dict create]
+    dict for {index pair} $ends {
+        dict for {side inst} $pair {
+            dict set chosen $inst 1
+        }
+    }
+    set rest [lmap inst $ordered {expr {[dict exists $chosen $inst] ? [continue] : $inst}}]
+    puts [format "scan_restitch: %s chain ends within %d ps of the port registers' mean arrival, %.1f ps" $domain \
+        $window $target]
+
     set first 0
     foreach chain $domain_chains {
-        set length [llength [dict get $chain flops]]
-        set flops_in_chain [lrange $ordered $first [expr {$first + $length - 1}]]
+        set length [expr {[llength [dict get $chain flops]] - 2}]
+        set middle [lrange $rest $first [expr {$first + $length - 1}]]
         incr first $length
-        set last_index [expr {$length - 1}]
-        for {set position [expr {$length - 1}]} {$position >= 0} {incr position -1} {
-            if {![llength [[[[lindex $flops_in_chain $position] findITerm QN] getNet] getBTerms]]} {
-                set last_index $position
-                break
-            }
-        }
-        set flops_in_chain [concat [lreplace $flops_in_chain $last_index $last_index] \
-            [list [lindex $flops_in_chain $last_index]]]
-        dict set chain flops $flops_in_chain
-        dict set restitched [dict get $chain index] $chain
+        set index [dict get $chain index]
+        dict set chain flops [concat [list [dict get $ends $index first]] $middle [list [dict get $ends $index last]]]
+        dict set restitched $index $chain
     }
 }
 set restitched [lmap chain $chains {dict get $restitched [dict get $chain index]}]

@@ -355,6 +355,16 @@ configuration registers no earlier than the third ``clk`` edge after ``cfg_req``
 whose request rose after the acceptance never applies to that slot. After a register-port reset
 alone, the reset configuration applies from the next slot.
 
+The last subbands of a slot leave the estimator up to 7 cycles after the next slot's DMRS pair 0, and
+then pass the tracker's pipeline for about 40 more. Each of them is processed with its own slot's
+source, first-slot and loop-start flags, ``init_gain`` and shifts. The ingest keeps a slot parity that
+turns with each slot start, the estimator carries the source and the parity of every DMRS pair down to
+its subband result, and the tracker keeps these values for the two newest slots by parity and carries
+them with the subband to the loop update. A descriptor enters the queue only once the slot two before
+it has left, and its Gold jump takes at least 50 cycles, so the older slot's values are never replaced
+while its subbands arrive. A slot counts as abandoned
+inside its DMRS symbol when the next slot starts before its DMRS pair 95 was accepted.
+
 CORDIC
 ~~~~~~
 

@@ -40,7 +40,7 @@ module eq_channel_estimator
   output logic [15:0] sb_noise,
   output logic        sb_last,
   output logic        sb_source,
-  output logic        sb_slot     // slot parity of the pairs summed
+  output logic        sb_slot     // parity of the slot whose pairs are summed
 );
 
   localparam int LAST_PAIR = PAIRS - 1;

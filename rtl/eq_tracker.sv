@@ -179,8 +179,9 @@ module eq_tracker #(
   assign start_config = slot_config_take ? {init_gain, nf_shift, ki_shift, kp_shift} : taken_config;
 
   // The estimator's last subbands of a slot arrive after the next slot has started, so each subband
-  // looks up its own slot's context by the parity it carries. Two slot starts lie at least one Gold jump
-  // apart, so a context is never replaced while its subbands are still arriving.
+  // looks up its own slot's context by the parity it carries. A descriptor enters the queue only once the
+  // slot two before it has left, and its Gold jump takes at least 50 cycles, so a context is never replaced
+  // while its subbands are still arriving.
   always_ff @(posedge clk) begin
     if (slot_dmrs_start) begin
       slot_context[slot_parity] <= {first_slot, loop_init[dmrs_source], start_config};

@@ -14,6 +14,7 @@ from model.ingest import Ingest, decode_descriptor, re_tag  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "unit_b", "ingest")
 JUMP_CYCLES = 150
+DMRS_CLEARANCE = 8
 CONTEXT_FIELDS = ("ctx_source", "ctx_rv", "ctx_new_block", "ctx_modulation", "ctx_llr_scale")
 
 
@@ -226,6 +227,8 @@ def run_variant(seed, sbg):
 
     model = Ingest(sbg)
     failures = []
+    last_dmrs = []                  # cycle of each slot's last DMRS pair since the reset
+    closest = 1 << 30
     counts = dict(early=0, transfers=0, dmrs=0, data=0, error=0, drop=0, start=0, late=0, stall=0, jumps=0)
     issued = []
     late_since_start = 0
@@ -356,6 +359,20 @@ def run_variant(seed, sbg):
             if got.get(name, 0) != value:
                 failures.append("cycle %d: %s is %s, expected %s" % (cycle, name, got.get(name), value))
 
+        # The tracker keeps the settings of two slots, so a slot's last subbands, up to 7 cycles behind its last
+        # DMRS pair, must be in before the start after next.
+        if "Z" in kinds:
+            last_dmrs = []
+        if got.get("slot_dmrs_start"):
+            if len(last_dmrs) >= 2:
+                closest = min(closest, cycle - last_dmrs[-2])
+                if cycle - last_dmrs[-2] < DMRS_CLEARANCE:
+                    failures.append("cycle %d: slot start %d cycles after the DMRS symbol of the slot two before" % (
+                        cycle, cycle - last_dmrs[-2]))
+            last_dmrs.append(cycle)
+        elif got.get("dmrs_valid") and last_dmrs:
+            last_dmrs[-1] = cycle
+
         # the slot context changes only at a slot's first data pair, and holds in every other cycle
         if got.get("slot_data_start"):
             held_context = {name: got[name] for name in CONTEXT_FIELDS}
@@ -382,6 +399,8 @@ def run_variant(seed, sbg):
         failures.append("expected tag errors are missing")
     for line in failures[:12]:
         print(line)
+    print("ingest SBG %d: a slot start lies at least %d cycles after the last DMRS pair two slots before" % (
+        sbg, closest))
     print("ingest SBG %d: %d transfers (%d DMRS, %d data, %d dropped, %d tag errors), %d slots, %d jumps, "
           "%d late (%d slot starts before the jump), %d sustained stalls, reset at cycle %d: %s" % (
               sbg, counts["transfers"], counts["dmrs"], counts["data"], counts["drop"], counts["error"], counts["start"],

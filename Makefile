@@ -31,7 +31,8 @@ hash_place = cat $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repa
 hash_cts = cat $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/hold_class.tcl \
 	flow/port_registers.tcl flow/port_leaves.tcl; \
 	$(call config_section,CLOCK TREE)
-hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/layer_rc.tcl flow/hold_class.tcl; \
+hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/layer_rc.tcl flow/hold_class.tcl \
+	flow/port_registers.tcl flow/port_leaves.tcl; \
 	$(call config_section,ROUTING); $(call config_section,CLOCK TREE)
 hash_route = cat $(RESULTS)/5_1_grt.odb flow/rail_vias_out.tcl flow/rail_vias_in.tcl; $(call config_section,ROUTING); \
 	$(call config_section,DETAILED ROUTING)

@@ -80,6 +80,9 @@ export SRAM_CLOCK_STAGE_DELAY = 40
 export PORT_REGISTER_WINDOW = 15
 export PORT_REGISTER_LEAF_WINDOW = 6
 export PORT_REGISTER_LEAF_REACH = 40
+# A free leaf with a port register more than PORT_REGISTER_LEAF_LATE ps late after that takes its input higher up
+# its tree before global routing (flow/pre_grt.tcl).
+export PORT_REGISTER_LEAF_LATE = 30
 # Scan links within one clock leaf: routed hold lay at most 9.6 ps below its estimate (flow/hold_class.tcl).
 # Read by the tree stage and global route, so global route's hash takes this section too.
 export HOLD_SLACK_MARGIN_SAME_LEAF = 10

@@ -158,3 +158,51 @@ proc upsize_late_leaves {registers clock window} {
     }
     puts "port_leaves: $clock [dict size $late] late leaves, $kept buffers upsized"
 }
+
+# A leaf still PORT_REGISTER_LEAF_LATE ps late after its buffers were upsized takes its input one or two levels
+# higher up its tree, whichever brings its port registers nearest the mean. On the twelfth route's tree stage the
+# LLR FIFO's leaf lay 118 um from its branch, behind a repair buffer, and came out 65 ps after the mean.
+proc reparent_late_leaves {registers clock window} {
+    set mean [port_register_mean $registers $clock]
+    set leaves [free_leaves $clock]
+    set late [dict create]
+    dict for {name entry} $registers {
+        lassign $entry register_clock arrival inst
+        if {$register_clock ne $clock || $arrival - $mean <= $window} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        if {[dict exists $leaves [$leaf getName]]} {
+            dict set late [$leaf getName] $leaf
+        }
+    }
+    set moved 0
+    dict for {leaf_name leaf} $late {
+        set input [[leaf_driver $leaf] findITerm A]
+        set original [$input getNet]
+        set best $original
+        set start_late [late_on_leaf $registers $clock $leaf_name $mean]
+        set best_late $start_late
+        set net $original
+        for {set level 1} {$level <= 2} {incr level} {
+            set driver [leaf_driver $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set now [late_on_leaf $registers $clock $leaf_name $mean]
+            if {abs($now) < abs($best_late)} {
+                set best $net
+                set best_late $now
+            }
+        }
+        $input disconnect
+        $input connect $best
+        estimate_parasitics -placement
+        if {$best ne $original} {
+            puts [format "port_leaves: leaf %s takes %s in place of %s, %+.1f to %+.1f ps" $leaf_name [$best getName] \
+                [$original getName] $start_late $best_late]
+            incr moved
+        }
+    }
+    puts "port_leaves: $clock [dict size $late] late leaves, $moved moved up their tree"
+}

@@ -17,3 +17,15 @@ source $::env(FLOW_DIR)/layer_rc.tcl
 # their own margin (flow/hold_class.tcl).
 source $::env(FLOW_DIR)/hold_class.tcl
 hold_class_exclude
+
+# PORT REGISTERS NEAR THE MEAN
+# The late leaves that the tree stage could not mend by sizing take their input higher up the tree here,
+# before the stage's timing repair (flow/port_leaves.tcl).
+source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/port_leaves.tcl
+estimate_parasitics -placement
+set registers [port_registers 1]
+reparent_late_leaves $registers clk $::env(PORT_REGISTER_LEAF_LATE)
+foreach line [port_register_summary [port_registers 1]] {
+    puts "port registers before global route: $line"
+}

@@ -320,7 +320,7 @@ and on the RTL, where it passes.
      - low
      - The plan gave 14,811 registers on ``clk`` and 14,736 flops on chains 1 to 15, which leaves 69
        flops apparently off the chains.
-     - Not a fault of the design. The final netlist has 15,011 scan flops, all on the chains (the tree
+     - Not a fault of the design. The final netlist has 15,168 scan flops, all on the chains (the tree
        stage's re-stitch stops if one is missing or repeated), and 10 ``DFFHQN`` synchronizer stages.
        The plan's sentence now counts flops.
      - ``make scan-shift`` on the final netlist, the re-stitch's own checks

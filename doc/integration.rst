@@ -385,16 +385,16 @@ lengths follow the build. On the current build they are:
      - 58
    * - 1 to 15
      - ``clk``
-     - 996 to 997
-     - 14,953
+     - 1,007 to 1,008
+     - 15,110
    * - all 16
      -
      -
-     - 15,011
+     - 15,168
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and each scan port has a buffer of its own. The
 shift clock is 100 MHz on both clocks, so a full load through the longest chain takes
-997 x 10 ns = 9.97 us. The constraints take the two shift clocks from separate tester pins, so they
+1,008 x 10 ns = 10.08 us. The constraints take the two shift clocks from separate tester pins, so they
 need not be related.
 
 In shift mode every synchronous port has a budget of 4000 ps in and out, counted from the mean clock

@@ -649,14 +649,15 @@ In ``func`` both clocks run at their functional periods with ``scan_en`` and ``t
 ``test_mode`` and the scan flops' SE pins at 1 by case analysis and leave the clock gates' SE out of it,
 because OpenSTA passes no clock through a gate whose SE is held at 1. A scan shift simulation on the final netlist runs through each chain.
 
-As built at SBG 8 there are 15,011 scan flops. Chain 0 holds the 58 ``reg_clk`` flops and chains 1 to
-15 hold 996 or 997 ``clk`` flops each, so a shift through the longest chain takes 9.97 us. Each scan
+As built at SBG 8 there are 15,168 scan flops. Chain 0 holds the 58 ``reg_clk`` flops and chains 1 to
+15 hold 1,007 or 1,008 ``clk`` flops each, so a shift through the longest chain takes 10.08 us. Each scan
 port has a buffer of its own. Chains are stitched in clock-group order at placement, when a clock
 gate's registers still share one net. Once the tree is built, the tree stage orders the flops of each
 gate group by leaf, and the leaves by their clock arrival at SS, latest first, keeping every chain's
 length and every group's place in the chains. A link between two leaves of one gate then launches no
-earlier than it captures, and most links join flops of one leaf. The stage writes the final chain
-order, which the scan shift simulation reads.
+earlier than it captures, and most links join flops of one leaf. Each chain's two ends are then
+taken from free flops near the port registers' mean clock arrival (Clock tree, below). The stage
+writes the final chain order, which the scan shift simulation reads.
 
 A scan link from the ``QN`` of one ``SDFH`` to the ``SI`` of the next has only 15 to 20 ps of hold
 slack at FF, so the flow's hold margin of 20 ps would buffer nearly every link. That margin covers the
@@ -693,6 +694,14 @@ of its sinks before timing repair (73 of 1,314 leaves on the sixth route). The l
 one buffer input in place of the registers. On the sixth route the worst register clock slew at TT
 was 41.5 ps against the limit of 60 ps. The port registers must stay within
 50.85 ps of their mean clock arrival, which bounds how far a branch with port registers may drift.
+The tree stage holds them near that mean at SS on estimated wires. In the functional mode each scan
+chain's first and last flops are port registers too (through ``scan_in`` and ``scan_out``), so every
+chain begins and ends on a free flop whose leaf lies near the mean of the functional port registers,
+the one nearest its scan port. The branch and leaf buffers of a free leaf with a port register more
+than 15 ps after the mean are upsized to ``BUFx16f`` where that brings it earlier, and a free port
+register still more than 15 ps from the mean moves to a free leaf within 6 ps of it and 40 um away.
+Before global routing, a free leaf still more than 30 ps late takes its input one or two levels higher
+up its tree, whichever brings it nearest the mean. Gated branches keep the builder's balance.
 
 
 Physical plan

@@ -408,11 +408,10 @@ Known limits
 - The ``RF_PHASOR`` window holds at most 32 entries, which covers SBG up to 16 of the architecture's
   range of 8 to 24. The block is built at SBG 8 (16 entries). A build above SBG 16 would need the
   window moved.
-- On the release 1.3 layout, the first and last flops of scan chains 1 and 2 are clocked up to
-  70.2 ps before the mean ``clk`` arrival at SS, and ``ingest.dmrs_last``, which takes ``re_tag``,
-  about 60 ps after it, against the 50.85 ps that the port budgets allow for. The ``re_tag`` input
-  and the ``scan_in`` and ``scan_out`` ports of those chains therefore have up to about 20 ps less
-  margin than their budgets state.
+- On the release 1.3 layout, 38 SE pins at SS and 49 at FF, on two scan-enable nets of the tracker's
+  reference registers and the LLR FIFO's entries, see a slew of up to 360 ps against the kit's 320 ps.
+  ``scan_en`` is held in the functional mode, and the block's timing with these edges passes in both
+  modes.
 - The SRAMs have typical-only timing views. Every timing and power figure that rests on them is an
   estimate.
 - The hold margin at the fast corner is thin (see the runs record).

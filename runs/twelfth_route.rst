@@ -1,0 +1,226 @@
+Twelfth route
+=============
+
+The twelfth route is release 1.3's layout after two repairs of the tracker and one of the flow: the
+RTL of commit 0610120 (SBG 8), in which each estimator subband keeps its own slot's source and
+settings, and the flow of commit e330587, which holds the port registers near their mean clock
+arrival. A first run reached the ECO stage's extraction and was then lost with its build folder. The
+figures below are from a second run of every stage, from an empty build folder at commit afce70d and 8
+threads (``make finish``, then ``make signoff RECORD=--record``). Its placed database is the first run's, byte for byte, and
+the tree and global-route figures below are the same in both.
+
+Why the eleventh route missed the port skew
+-------------------------------------------
+
+Sign-off's clocks check holds every register on a timed path from an input port or to an output port
+within 5% of the period (50.85 ps) of the mean clock arrival of all of them. On the eleventh route it
+read 70.2 ps at SS. Read from that route's tree-stage database with ``flow/port_registers.tcl``,
+which finds the same 440 port registers of ``clk`` that sign-off counts, the cause was twofold:
+
+- In the functional mode the first flop of each scan chain is a port register through ``scan_in``
+  and the last one through ``scan_out``. The tree stage's re-stitch orders each gate group's flops by
+  leaf, latest leaf first, and keeps every group's place in the chains, so it put the ends of chains 1
+  and 2 on the tracker's pipeline registers, whose gated branches were clocked 61 to 74 ps before the
+  mean.
+- Free leaves near the pins, holding the LLR FIFO's pointers and the ingest's control registers
+  (``ingest.dmrs_last``, which takes ``re_tag``, among them), lay 33 to 58 ps after the mean. Their
+  leaf buffers sat up to 137 um from a ``BUFx8`` branch buffer with 150 ps of input slew.
+
+The tree stage now ends every chain on a free flop whose leaf lies near the mean of the functional
+port registers (``flow/scan_restitch.tcl``), upsizes the branch and leaf buffers of a late free leaf
+and moves a free port register to a nearer leaf (``flow/port_leaves.tcl``). Global route's first step
+gives a free leaf still more than 30 ps late an input one or two levels higher up its tree
+(``flow/pre_grt.tcl``).
+
+Synthesis to global route
+-------------------------
+
+Synthesis gave 131,029 cells with the seven SRAMs and 15,168 scan flops (16 chains: 58 flops on
+``reg_clk``, 1,007 or 1,008 on each ``clk`` chain), and a starting utilization of 52.42% on the
+outline fixed at RTL freeze, within the floorplan check's 0.5 points of 52%. The placed database is
+the same, byte for byte, as the one that CI places from the same commit (``3_5_place_dp`` sha1
+7f9980ffb9e5...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Worst endpoint
+   * - placement (estimated wires, ideal clocks)
+     - -4.1
+     - -0.04
+     - not timed
+     -
+   * - tree
+     - -11.7
+     - -0.03 (6 endpoints)
+     - repaired
+     - ``tracker.product_imag_low[25]``
+   * - global route
+     - -31.1
+     - -0.25
+     - +11.7
+     - ``tracker.product_real_low[25]``
+   * - eleventh route, tree and global route
+     - -3.0, -10.1
+     - -0.003, -0.07
+     - +11.3
+     - ``tracker.cordic.stage[7].value[57]``
+
+Global routing ended without overflow (M2 43.9%, M3 37.1%, M7 0.63%) with 843.6 mm of wire, and 228
+hold buffers were added there.
+
+Port registers at the slow corner on estimated wires, as the stages printed them (``clk``; bound 50.85
+ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Port registers
+     - Mean arrival
+     - Farthest from the mean
+   * - tree, before the port steps
+     - 411 (without the chain ends)
+     - 502.7 ps
+     - +65.9 ps, ``llr_output.llr_valid_reg``
+   * - tree, after upsizing 8 buffers and the re-stitch
+     - 441 (chain ends within 3 ps of the mean)
+     - 500.8 ps
+     - +65.3 ps, ``llr_output.llr_valid_reg``
+   * - global route, after 7 late leaves moved up (placement estimate)
+     - 441
+     - 550.4 ps
+     - +67.5 ps, ``ingest.desc_ready_reg``
+   * - global route database, global-route parasitics
+     - 441
+     - 519.2 ps
+     - -31.1 to +40.0 ps, ``llr_output.llr_tag[9]``
+
+The last line was read from the written global-route database with its global routes' parasitics
+(a probe, not a flow step). The placement estimate of the step before it put
+``ingest.desc_ready_reg`` at +67.5 ps, and global-route parasitics put it at +38.0 ps. The latest registers left are the LLR tag and the
+ingest's data registers behind their own clock gates, which the flow does not move.
+
+Detailed route and ECO stage
+----------------------------
+
+Detailed routing took 6,882 s in the second run (5,106 s in the first) and ended
+with no violation after its seventh pass (31,335, 3,280, 1,981, 36, 3, 3, then 0) in both runs, at a
+peak of 31.6 GB. Extracted, the routed database missed setup by 11.3 ps at SS and fast-corner hold by
+2.7 ps, and the ECO stage's threshold-voltage swaps met setup in four rounds::
+
+    eco: before slow setup worst    -11.3 ps, total     -19.2 ps
+    eco: before fast hold  worst     -2.7 ps, total      -2.7 ps
+    eco: round 1, 5 failing endpoints, 11 cells swapped, 0 undone for hold, worst setup -1.3 ps
+    eco: round 4, 1 failing endpoints, 2 cells swapped, 0 undone for hold, worst setup 6.9 ps
+    eco: 1 clock drivers over 55 ps at the slow corner, 1 swapped, worst register clock slew now 53.9 ps
+    eco: 16 cells swapped, stop: setup met with 3 ps margin
+
+Its power recovery then moved 6,751 data cells one flavour slower, which also took the fast-corner
+hold from -2.7 to +2.1 ps by the stage's own timer, and left 12.56% of the
+138,492 standard cells SLVT (14.28% before)::
+
+    eco: recovered slow setup worst      7.1 ps, total       0.0 ps
+    eco: recovered slow hold  worst     18.8 ps, total       0.0 ps
+    eco: recovered fast hold  worst      2.1 ps, total       0.0 ps
+    recover: 6751 cells slower, R 96040 L 25059 SL 17393, SLVT 12.56%, stop: round 3 kept no swap
+
+The recovery's own timer counted 49 slew violations against its 240 ps limit for moved cells;
+sign-off's electrical check judges the kit's limit. From an empty build folder to the GDS the second
+run took 3 h 57 min at 8 threads.
+
+Sign-off
+--------
+
+The locked bench's configuration ran first, beside the project's own checks, and ended SIGNOFF FAIL
+with 27 checks passing and one failing, electrical, which was not then in ``signoff/pending``. The
+port skew of ``clk`` passes at every corner, and every register on a port path lies within the
+bound::
+
+    pass port_skew/func/SS/clk: 0.049605 ns (at most 0.05085), ingest.data_lane1[25]$_DFF_P_/CLK
+        at 0.3853, mean 0.4349; 0 of 441 port registers over
+    pass port_skew/func/TT/clk: 0.036525 ns (at most 0.05085), ingest.data_lane1[25]$_DFF_P_/CLK
+        at 0.2834, mean 0.32; 0 of 441 port registers over
+    pass port_skew/func/FF/clk: 0.030277 ns (at most 0.05085), ingest.desc_ready_reg$_SDFF_PP0_/CLK
+        at 0.2862, mean 0.2559; 0 of 441 port registers over
+
+The margin at SS is 1.2 ps. The latest register left is ``ingest.data_lane1[25]``, behind the ingest's
+own clock gate, which the tree stage's port steps do not move; the chain ends of chains 1 and 2 and
+``ingest.dmrs_last`` no longer appear. On ``reg_clk`` the port registers lie within 4.6 ps of their mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Twelfth route
+     - Eleventh route
+   * - setup at SS, func
+     - +7.1 ps
+     - +14.8 ps
+   * - hold at FF, func and shift
+     - +3.3 ps (a chain link into ``tracker.linear_mantissa[4]``)
+     - +10.7 ps
+   * - setup at SS, shift
+     - +5,091.2 ps
+     - +5,020.0 ps
+   * - port skew of ``clk``, SS / TT / FF
+     - 49.6 / 36.5 / 30.3 ps (limit 50.85 ps)
+     - 70.2 / 53.6 ps at SS / TT, under the limit at FF
+   * - clock slew at TT
+     - 46.8 ps
+     - 41.7 ps
+   * - data slew at SS / FF (limit 320 ps)
+     - **356.5 / 360.3 ps, 38 / 49 pins over**
+     - 287.5 / 268.9 ps
+   * - static IR drop
+     - 1.27% (VSS; estimate)
+     - 1.50%
+   * - power at TT, workload
+     - 73.3 mW (38.9 mW outside the SRAMs; estimate)
+     - 72.4 mW (38.0 mW)
+   * - cells placed, cell area
+     - 138,492, 19,095 um2
+     - 137,278, 18,957 um2
+   * - wire
+     - 629.9 mm
+     - 627.3 mm
+
+The slew check fails on the loads of two scan-enable nets that the placement stage's repair built:
+``net27414`` (85 loads, among them 36 SE pins of the tracker's reference registers and two buffer
+inputs, from the BUFx10 ``place27418``) and ``net27631`` (95 loads, SE pins of the LLR FIFO's entries,
+from the BUFx24 ``place27635``)::
+
+    fail slew/func/SS: 38 pins over; worst tracker.state[12].reference[48]$_DFF_P_/SE 0.3565 ns (at most 0.32)
+    fail slew/func/FF: 49 pins over; worst tracker.state[12].reference[48]$_DFF_P_/SE 0.3603 ns (at most 0.32)
+
+A trial step in the ECO stage moved the driver of every net with a pin over the limit one flavour
+faster. It moved both drivers to SLVT and removed no violation: their output slew was then 113 and 51 ps
+while the buffer input ``place27417/A`` on ``net27414`` still read 348 ps behind 10.8 fF of wire, so the
+slew builds up along the routed wire of a net with many loads, not at its driver. The step was not
+kept, and the ECO stage and finish ran again without it; the sign-off figures above are of that
+database, and the second configuration's run gave the same slew figures. The miss stands in
+``signoff/pending``. Its repair, a split of each net with a buffer among its loads by a placement and
+routing ECO on the routed database, or a fanout bound on the placement stage's repair, was not run.
+
+With the slew miss listed in ``signoff/pending``, the resynchronization configuration ran on the
+same database and ended SIGNOFF OPEN: 28 checks pass, among them faults (the fault that puts back
+release 1.2's resynchronization is caught by ``lost_dmrs``), mutants (29 of 30 and 15 of 20),
+gatesim (24 of 24, every resynchronization run on the synthesized and the final netlist) and clocks
+(the same port skew figures), and electrical is open with the same 38, 37 and 49 pins. Its figures
+equal the locked bench configuration's (setup +7.095 ps, hold +3.274 ps, 73.26 mW, 629,904 um of
+wire). The project's own checks (``make own-checks``) passed on the final database and netlist: the
+model tests, the four-state X check, the register-file proof, the unit tests, the four cut-slot runs
+of ``tests/bench/run.py`` (``lost_cut_dmrs_end``, ``lost_cut_config``, ``lost_cut_loop``,
+``lost_cut_dmrs_inflight``, each BENCH PASS on the RTL), the floorplan check (52.42%, no listed miss)
+with its bad cases, the scan shift through all 16 chains of the final netlist with both bad chain files
+failing, and the SLVT share (12.56% of 138,492 cells).
+
+Not run
+-------
+
+The slew repair above, ``make views`` on this layout (the views and their figures in the README are
+the eleventh route's), and ``signoff run --release`` of either configuration (items are open).

@@ -7,66 +7,76 @@ combiner adds the repetitions before normalization and a max-log demapper (QPSK 
 LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRAMs, built for a
 1017 ps compute clock.
 
-![Routed layout of release 1.3, M2 to M7 (eleventh route)](runs/eleventh_route_routing.png)
+![Routed layout of release 1.3, M2 to M7 (twelfth route)](runs/twelfth_route_routing.png)
 
-**Status: release 1.3 is laid out and not signed off: its sign-off is SIGNOFF OPEN on one check, the
-port skew of `clk` (70.2 ps at SS against 50.85 ps), which stands in `signoff/pending`.** Release 1.2
-(commit 538fe95) stays the signed-off release (SIGNOFF PASS). Release 1.3 changes the ingest's
-resynchronization after a lost, cut-short or out-of-line slot (interface specification,
-Resynchronization, From release 1.3), counts a slot as late only when its own DMRS pair 0 waits for
-its sequence, takes `GAIN_INIT` and `LOOP` once per slot, and has the tracker rewrite each entry with
-its own gain. It is laid out afresh from its RTL (commit 2321682, SBG 8) with the flow of release
-1.2, as the eleventh route (`runs/eleventh_route.rst`). The shift constraints now hold only the scan
-flops' SE, so the clocks pass every clock gate in shift mode and all 15,011 chain links are timed.
-The layout meets setup (+14.8 ps at SS) and hold (+10.7 ps at FF) in both modes. The die is 310.50 x
-157.41 um (0.0489 mm2), as in every release. The block is flat, so its timing is the flat timing of
-this one netlist.
+**Status: release 1.3 is laid out as the twelfth route and not signed off: both sign-off configurations
+end SIGNOFF OPEN on one check, electrical, where 38 pins at SS and 49 at FF exceed the kit's 320 ps
+slew limit (worst 356.5 ps at SS), on the loads of two scan-enable nets; the miss stands in
+`signoff/pending`.** The port skew of `clk`, open on the eleventh route, now passes at every corner
+(49.6 ps at SS, 36.5 ps at TT, 30.3 ps at FF, against 50.85 ps). Release 1.2 (commit 538fe95) stays the
+signed-off release (SIGNOFF PASS). Release 1.3 changes the ingest's resynchronization after a lost,
+cut-short or out-of-line slot (interface specification, Resynchronization, From release 1.3), counts a
+slot as late only when its own DMRS pair 0 waits for its sequence, takes `GAIN_INIT` and `LOOP` once
+per slot, and has the tracker rewrite each entry with its own gain. The twelfth route is its RTL of
+commit 0610120 (SBG 8), in which each estimator subband result also carries its own slot's source and
+slot parity and the tracker keeps the slot settings of the two newest slots, so that a slot cut at the
+end of its DMRS symbol stays its source's last slot and finishes with its own `GAIN_INIT` and `LOOP`
+(design specification, Tracker). Its flow holds the port registers near their mean clock arrival
+(`runs/twelfth_route.rst`). It was built from an empty build folder at commit afce70d. The layout meets
+setup (+7.1 ps at SS) and hold (+3.3 ps at FF) in both modes. The die is 310.50 x 157.41 um (0.0489
+mm2), as in every release. The block is flat, so its timing is the flat timing of this one netlist.
 
 ## Targets and measured results
 
-Measured on the eleventh route (release 1.3, RTL 2321682) by its sign-off run at commit 14cc884
-unless the source says otherwise.
+Measured on the twelfth route (release 1.3, RTL 0610120, built at commit afce70d) by its sign-off runs
+of both configurations unless the source says otherwise. The hand-off views (`make views`) were not
+written for this route.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +14.8 ps after extraction (sign-off); -10.1 ps at global route | runs/eleventh_route, runs/signoff.csv |
-| hold at SS and FF | 8 ps uncertainty | met: +10.7 ps worst (FF, a chain link into `demapper0.x_q5[7]`), every mode and corner; 131 hold buffers added at global route | runs/eleventh_route |
-| clock slew at TT | 60 ps | met: 41.7 ps worst | sign-off clocks |
-| data slew | 320 ps (the kit's limit) | met: 287.5 ps worst (SS; 268.9 ps at FF) | sign-off electrical |
-| port skew | 50.85 ps | **missed: 70.2 ps at SS** (`tracker.product_real_low[0]`, a scan chain's first flop; 4 of 440 port registers over at SS, three chain ends and `ingest.dmrs_last` on `re_tag`; 1 at TT, none at FF); in `signoff/pending` | runs/eleventh_route, Open items |
+| compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +7.1 ps after extraction (sign-off); -31.1 ps at global route, -11.3 ps before the ECO stage | runs/twelfth_route, runs/signoff.csv |
+| hold at SS and FF | 8 ps uncertainty | met: +3.3 ps worst (FF, a chain link into `tracker.linear_mantissa[4]`), every mode and corner; 228 hold buffers added at global route | runs/twelfth_route |
+| clock slew at TT | 60 ps | met: 46.8 ps worst | sign-off clocks |
+| data slew | 320 ps (the kit's limit) | **missed: 356.5 ps at SS (38 pins over), 348.9 ps at TT (37), 360.3 ps at FF (49)**, all on the loads of two scan-enable nets; in `signoff/pending` | runs/twelfth_route, Open items |
+| port skew | 50.85 ps | met: 49.6 ps at SS (`ingest.data_lane1[25]`), 36.5 ps at TT, 30.3 ps at FF; 0 of 441 port registers of `clk` over at any corner; `reg_clk` 4.6 ps | sign-off clocks |
 | register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | sign-off crossings |
-| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 996 or 997 on each `clk` chain (15,011); shift timed by sign-off at 10 ns with every register clocked (+5,020.0 ps setup at SS, +10.7 ps hold at FF); from the views, 15,011 of 15,011 chain links timed for setup at SS and for hold at FF (31,370 and 31,311 of 32,513 endpoints); every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail | runs/eleventh_route, `make views` |
+| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 1,007 or 1,008 on each `clk` chain (15,168); shift timed by sign-off at 10 ns with every register clocked (+5,091.2 ps setup at SS, +3.3 ps hold at FF); every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail (`make own-checks`); the views' count of timed chain links was not repeated on this route | runs/twelfth_route |
 | port budgets | RE 407 ps, descriptor 458 ps, LLR 509 ps, register port 2.5 ns | in the SDC by mean clock arrival; sign-off slack passes in both modes | constraints/func.sdc |
 | throughput | 2 RE per cycle | 2000 RE per 1000 cycles | bench `workload` |
 | RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), as above | as above |
-| coverage | 90% of lines and branches | 99.0% of lines and 96.4% of branches, no exclusion | sign-off coverage, CI |
+| coverage | 90% of lines and branches | 99.2% of lines and 96.7% of branches, no exclusion | sign-off coverage, CI |
 | mutants | 85% of the full draw, 70% of the control draw | 26 of 30 and 16 of 20 (locked bench); 29 of 30 and 15 of 20 (resynchronization bench) | sign-off mutants |
-| SLVT share | at most 25% of cells | 9.14% of 137,278 cells in the final netlist | scripts/vt_mix.py |
-| outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.57% (the outline of release 1.0, fixed at RTL freeze at 52.1%), die 48,875.8 um2 | doc/plan.rst, Outline; floorplan check (listed miss) |
+| SLVT share | at most 25% of cells | 12.56% of 138,492 cells in the final netlist | scripts/vt_mix.py |
+| outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.42% (the outline of release 1.0, fixed at RTL freeze), die 48,875.8 um2 | doc/plan.rst, Outline; floorplan check |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps on M9 only, with stack pads on M3 to M8 | flow/pdn.tcl, floorplan check |
-| static IR drop | 3% per rail | 1.50% worst (10.5 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty and the specification's figures, so an estimate) | sign-off ir |
-| power | none | 72.4 mW on the workload at TT by sign-off, of which 34.4 mW in the SRAMs (their Liberty power and the specification's figures added, so counted twice); 52.5 mW with the SRAMs at the specification's figures, of which 38.0 mW outside the SRAMs (38.9 on release 1.2; the recovery's target of 35.6 mW is missed); SRAMs from typical-only views, an estimate | runs/signoff.csv, `make power-report` |
+| static IR drop | 3% per rail | 1.27% worst (8.9 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty and the specification's figures, so an estimate) | sign-off ir |
+| power | none | 73.3 mW on the workload at TT by sign-off, of which 34.4 mW in the SRAMs (their Liberty power and the specification's figures added, so counted twice); 53.4 mW with the SRAMs at the specification's figures, of which 38.9 mW outside the SRAMs (38.0 on the eleventh route, 38.9 on release 1.2; the recovery's target of 35.6 mW is missed); SRAMs from typical-only views, an estimate | runs/signoff.csv, `make power-report` |
 | routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | sign-off routing, drc |
-| size | about 51,000 cells as placed | 131,905 at synthesis at SBG 8, the smallest planned SBG; 137,278 in the final netlist (cell area 18,957 um2) | sign-off size |
+| size | about 51,000 cells as placed | 131,029 at synthesis at SBG 8, the smallest planned SBG (131,022 as sign-off counts them); 138,492 in the final netlist (cell area 19,095 um2) | sign-off size |
 
 ## Releases
 
-Release 1.3 is the eleventh route's database (RTL 2321682). Its sign-off at commit 14cc884
-(`make signoff RECORD=--record`) ran two configurations on the one layout, which share
-`signoff/sapodilla_eq.common.toml`: `signoff/sapodilla_eq.toml` with the locked bench's twelve runs,
-which ended SIGNOFF OPEN in a second run at commit 78c2d65 (28 checks pass, the record check
-among them with 18 of 18 figures; clocks open), and `signoff/sapodilla_eq_resync.toml` with the ten resynchronization runs beside the
-workload and register traffic runs, and a fault that puts back release 1.2's resynchronization,
-which ended SIGNOFF OPEN in a second run at the same commit (29 checks pass, the record and
-faults checks among them; clocks open). The one check that fails in both, clocks, is the port skew of three chain ends and
-one `re_tag` register (Open items). The hand-off views (`make views`) give setup +14.8 ps at SS and hold +10.7 ps at FF in
-the functional mode, and +5,020.4 ps and +10.7 ps in the shift mode, from the views alone, with every
-chain link timed; the abstract check passes, and `make views-check-bad` passes, so the check fails on each bad
-views folder, the shift constraints of release 1.2 among them (14,037 of 15,011 links untimed). No
-`--release` run was made, since an item is open. Against release 1.2 it has 217 more registers (the
-tracker's slot configuration and its own gain per entry, and the ingest's take pulse), 137,278 cells
-in the final netlist against 142,249, and setup +14.8 ps against +9.1 ps.
+Release 1.3 is the twelfth route's database (RTL 0610120), built from an empty build folder at commit
+afce70d (`make finish`, then the sign-off runs). The two configurations, which share
+`signoff/sapodilla_eq.common.toml`, ran one after the other on the one layout with `--record`:
+`signoff/sapodilla_eq_resync.toml`, with the ten resynchronization runs beside the workload and
+register traffic runs and a fault that puts back release 1.2's resynchronization, ended SIGNOFF OPEN
+(28 checks pass, faults among them; electrical open); `signoff/sapodilla_eq.toml`, with the locked
+bench's twelve runs, ended SIGNOFF FAIL in its first run, before the slew miss was listed in
+`signoff/pending` (27 checks pass; electrical fails), and its second run is recorded in
+`runs/twelfth_route.rst`. The project's own checks (`make own-checks`) pass on the final database and
+netlist, the four cut-slot runs of `tests/bench/run.py` among them. The port skew of `clk` passes at
+every corner, and the integration notes no longer state a lower margin for `re_tag` or the scan ports.
+No `--release` run was made, since items are open. Against the eleventh route (RTL 2321682) it has the
+tracker's cut-slot repair, 157 more scan flops (15,168), 138,492 cells in the final netlist against
+137,278, and setup +7.1 ps against +14.8 ps and hold +3.3 ps against +10.7 ps. The hand-off views
+were not written for the twelfth route.
+
+The eleventh route (RTL 2321682, `runs/eleventh_route.rst`) was release 1.3's first layout; its
+sign-off ended SIGNOFF OPEN on the port skew of `clk` (70.2 ps at SS), and its hand-off views gave
+setup +14.8 ps and hold +10.7 ps in both modes with every one of its 15,011 chain links timed; `make
+views-check-bad` fails on the shift constraints of release 1.2 (14,037 of 15,011 links untimed there).
 
 The resynchronization was first built as a functional ECO on release 1.2's final database
 (`runs/functional_eco.rst`), signed off at commit 3107a4f with two misses; it is not a release. Its
@@ -90,11 +100,11 @@ checks, record 18 of 18; setup +3.2 ps, hold +2.2 ps). Release 1.0 is commit 946
 route's database (SIGNOFF PASS, 29 checks, record 18 of 18). Release 1.1 has the same RTL and die as
 1.0, and halves the hold buffers.
 
-Not signed off: release 1.3 as a whole (port skew, above), figures that rest on the SRAMs' typical-only
+Not signed off: release 1.3 as a whole (data slew, above), figures that rest on the SRAMs' typical-only
 views (their paths, power and drop are estimates), and the open items below.
 
-To rebuild the layout from a clean checkout: `make signoff RECORD=--record` (about 4 h at 8 threads
-on the eleventh route, 31 GB for detailed routing), then `make views`; a release adds
+To rebuild the layout from a clean checkout: `make signoff RECORD=--record` (3 h 57 min to the GDS at
+8 threads on the twelfth route, 31.6 GB for detailed routing, then about 30 minutes a configuration), then `make views`; a release adds
 `signoff run signoff/sapodilla_eq.toml --release --out build/signoff-release` and the same for the
 resynchronization configuration.
 
@@ -149,21 +159,17 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Open items
 
-- Port skew of `clk` on release 1.3 (`signoff/pending`): 70.2 ps at SS and 53.6 ps at TT against
-  50.85 ps, on 4 of 440 port registers at SS. Three are scan chain ends: in the functional mode the
-  first flop of a chain is a port register through `scan_in` and the last one through `scan_out`, and
-  the tree stage's re-stitch, which orders each gate group's leaves by arrival, put the ends of chains
-  1 and 2 on the tracker's pipeline registers (`product_real_low[0]`, `real_queue[0][21]`,
-  `imag_queue[0][21]`), whose gated branches are clocked 55 to 70 ps before the mean. The fourth is
-  functional: `ingest.dmrs_last`, which takes `re_tag`, is clocked about 60 ps after the mean (by the
-  views' clock arrivals), so the RE tag's budget has about 9 ps less than the specification allows
-  for. The next steps are a re-stitch that ends each chain on a register near the mean arrival and an
-  earlier leaf for `ingest.dmrs_last`, as scripted ECOs on the routed database
-  (`runs/eleventh_route.rst`).
-- Starting utilization: 52.57% on release 1.3 against the specification's 52%, the floorplan check's
-  one listed miss. The outline was fixed at RTL freeze (release 1.0, 52.1%) and the die is at the
-  specification's 48,876 um2, so the 217 registers that release 1.3 adds raise the utilization on the
-  same outline; the two limits cannot both hold with a larger design.
+- Data slew on release 1.3's twelfth route (`signoff/pending`): 38 pins at SS, 37 at TT and 49 at FF
+  over the kit's 320 ps, worst 356.5 ps at SS and 360.3 ps at FF, all loads of two scan-enable nets that
+  the placement stage's repair built (`net27414`, 85 loads, the SE pins of the tracker's reference
+  registers; `net27631`, 95 loads, the SE pins of the LLR FIFO's entries). The slew builds up along the
+  routed wire, not at the driver: a trial ECO step that moved both drivers to SLVT removed none of the
+  violations and was not kept. The next step is a split of each net with a buffer among its loads, by a
+  placement and routing ECO on the routed database, or a fanout bound on the placement stage's repair
+  (`runs/twelfth_route.rst`). Sign-off's timing, which uses the slow edges, passes in both modes.
+- Thin margins on the twelfth route: port skew of `clk` 49.6 ps at SS against 50.85 ps (the latest
+  register is `ingest.data_lane1[25]`, behind the ingest's clock gate, which the tree stage's port
+  steps do not move), and hold +3.3 ps at FF.
 - Release 1.3's rule relies on consecutive slots 1 to 7 slot numbers apart, modulo 16, and on the
   front end not sending, after a compute reset, a slot whose descriptor it sent before the reset
   (interface specification, Resynchronization; design review E1 and E2). A slot 16 numbers after a
@@ -171,7 +177,7 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
   slot number.
 - Power: the target of the recovery, the logic outside the SRAMs at most 35.6 mW at TT on the workload
   (10% below release 1.1's 39.6 mW), is missed; it stands in `signoff/pending` under `logic_power_mw`
-  with the best figure, 38.0 mW on release 1.3 (datapath logic 15.5 mW, registers 9.6 mW, clock tree 7.3 mW, repair buffers 5.1 mW). Three attempts on release 1.2 (`runs/power_recovery.rst`): smaller leaf
+  with 38.9 mW on release 1.3's twelfth route (datapath logic 15.6 mW, registers 9.7 mW, clock tree 7.5 mW, repair buffers 5.6 mW; 38.0 mW on the eleventh route). Three attempts on release 1.2 (`runs/power_recovery.rst`): smaller leaf
   buffers and a tree without the builder's dummy loads saved 0.3 to 1.3 mW at the tree stage but cost
   16 to 61 ps of setup; OpenROAD's power recovery at global route saved 0.14 mW and broke setup TNS;
   hold delay cells, the leaf-by-leaf chains and the ECO stage's threshold-voltage recovery are in the
@@ -184,6 +190,13 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
   resynchronization's `second_ready` term each fail a unit test of their own (the tracker bench's
   correlation check and the late-count bench), which the mutants check does not run. The resynchronization bench catches 29 of 30;
   its survivor is the same clock inversion.
+- Tests of the tracker's cut-slot repair: the four runs `lost_cut_dmrs_end`, `lost_cut_config`,
+  `lost_cut_loop` and `lost_cut_dmrs_inflight` run on the RTL in `make checks` (`tests/bench/run.py`),
+  since each sign-off configuration holds at most twelve runs; they are not run in gate-level
+  simulation, where the final netlist rests on sign-off's equivalence check. The model does not count a
+  held start as late after an idle front end, so `lost_cut_config` does not check the late field of
+  `STATUS`. The ingest unit bench checks the spacing of at least 8 cycles that the two slot contexts
+  need, and its closest case is 628 cycles apart.
 - Tests of release 1.3 with limits: the configuration taken through the register port's synchronizer
   at a slot's start, and the ingest's take pulse to the tracker, are tested in the unit benches and by
   the bench's runs, not by a run that writes `GAIN_INIT` at every offset of a slot's start at the top.
@@ -207,7 +220,7 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
   port skew above.
 - The SRAM clock's lead has no upper bound (design review C1): on the ninth route the even estimator
   SRAM led the free registers by 151 ps at SS, and its read paths rely on the hold repair at SS.
-- Size: 131,905 cells at synthesis and 137,278 in the final netlist, 2.7 times the planned 51,000. SBG
+- Size: 131,029 cells at synthesis and 138,492 in the final netlist (twelfth route), 2.7 times the planned 51,000. SBG
   is at 8, the end of its range nearest the planned size. Nothing is padded or cut. The sign-off limits
   file plans 102,000 cells; its size check (cells at most 1.5 times the plan) passes.
 - The `RF_PHASOR` register window holds 32 entries, so SBG above 16 would need it moved (integration

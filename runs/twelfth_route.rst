@@ -137,7 +137,11 @@ Sign-off
 --------
 
 The locked bench's configuration ran first, beside the project's own checks, and ended SIGNOFF FAIL
-with 27 checks passing and one failing, electrical, which was not then in ``signoff/pending``. The
+with 27 checks passing and one failing, electrical, which was not then in ``signoff/pending``. Run
+again after the resynchronization configuration, with the miss listed, it ended SIGNOFF OPEN: 27
+checks pass (gatesim 24 of 24, mutants 26 of 30 and 16 of 20, coverage 99.2% of lines and 96.7% of
+branches, drc, lvs, equiv, ir 1.27%, power 73.3 mW), electrical is open, and every figure equals the
+first run's. The
 port skew of ``clk`` passes at every corner, and every register on a port path lies within the
 bound::
 

@@ -64,8 +64,8 @@ afce70d (`make finish`, then the sign-off runs). The two configurations, which s
 register traffic runs and a fault that puts back release 1.2's resynchronization, ended SIGNOFF OPEN
 (28 checks pass, faults among them; electrical open); `signoff/sapodilla_eq.toml`, with the locked
 bench's twelve runs, ended SIGNOFF FAIL in its first run, before the slew miss was listed in
-`signoff/pending` (27 checks pass; electrical fails), and its second run is recorded in
-`runs/twelfth_route.rst`. The project's own checks (`make own-checks`) pass on the final database and
+`signoff/pending` (27 checks pass; electrical fails), and SIGNOFF OPEN in a second run after it (27
+checks pass, the same figures; electrical open). The project's own checks (`make own-checks`) pass on the final database and
 netlist, the four cut-slot runs of `tests/bench/run.py` among them. The port skew of `clk` passes at
 every corner, and the integration notes no longer state a lower margin for `re_tag` or the scan ports.
 No `--release` run was made, since items are open. Against the eleventh route (RTL 2321682) it has the

@@ -129,8 +129,8 @@ hold from -2.7 to +2.1 ps by the stage's own timer, and left 12.56% of the
     eco: recovered fast hold  worst      2.1 ps, total       0.0 ps
     recover: 6751 cells slower, R 96040 L 25059 SL 17393, SLVT 12.56%, stop: round 3 kept no swap
 
-The recovery's own timer counted 49 slew violations against its 240 ps limit for moved cells;
-sign-off's electrical check judges the kit's limit. From an empty build folder to the GDS the second
+The stage's timer counted 49 pins over the kit's slew limit before the recovery and after it (the
+recovery may add none); they are the pins that sign-off's electrical check reports below. From an empty build folder to the GDS the second
 run took 3 h 57 min at 8 threads.
 
 Sign-off
@@ -152,9 +152,9 @@ bound::
     pass port_skew/func/FF/clk: 0.030277 ns (at most 0.05085), ingest.desc_ready_reg$_SDFF_PP0_/CLK
         at 0.2862, mean 0.2559; 0 of 441 port registers over
 
-The margin at SS is 1.2 ps. The latest register left is ``ingest.data_lane1[25]``, behind the ingest's
-own clock gate, which the tree stage's port steps do not move; the chain ends of chains 1 and 2 and
-``ingest.dmrs_last`` no longer appear. On ``reg_clk`` the port registers lie within 4.6 ps of their mean.
+The margin at SS is 1.2 ps. The farthest register is ``ingest.data_lane1[25]``, 49.6 ps before the
+mean, behind the ingest's own clock gate, whose branch the tree stage's port steps do not move. No
+register is over the bound, so neither the ends of chains 1 and 2 nor ``ingest.dmrs_last`` is. On ``reg_clk`` the port registers lie within 4.6 ps of their mean.
 
 .. list-table::
    :header-rows: 1

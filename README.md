@@ -167,9 +167,9 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
   violations and was not kept. The next step is a split of each net with a buffer among its loads, by a
   placement and routing ECO on the routed database, or a fanout bound on the placement stage's repair
   (`runs/twelfth_route.rst`). Sign-off's timing, which uses the slow edges, passes in both modes.
-- Thin margins on the twelfth route: port skew of `clk` 49.6 ps at SS against 50.85 ps (the latest
-  register is `ingest.data_lane1[25]`, behind the ingest's clock gate, which the tree stage's port
-  steps do not move), and hold +3.3 ps at FF.
+- Thin margins on the twelfth route: port skew of `clk` 49.6 ps at SS against 50.85 ps (the farthest
+  register is `ingest.data_lane1[25]`, 49.6 ps before the mean, behind the ingest's clock gate, whose
+  branch the tree stage's port steps do not move), and hold +3.3 ps at FF.
 - Release 1.3's rule relies on consecutive slots 1 to 7 slot numbers apart, modulo 16, and on the
   front end not sending, after a compute reset, a slot whose descriptor it sent before the reset
   (interface specification, Resynchronization; design review E1 and E2). A slot 16 numbers after a

@@ -129,7 +129,8 @@ resynchronization configuration.
 otherwise idle machine (commit ccddd35, rc 0), 42.6 minutes from a fresh clone of commit f2a453b at
 low priority beside an ECO stage, a sign-off run and a global-route stage (rc 0), 28.7 minutes from a
 fresh clone of commit 58b4e72 at low priority beside a detailed route (rc 0), and 21.9 minutes from a
-fresh clone of commit 3ddeedb on an otherwise idle machine (rc 0). The flow part through
+fresh clone of commit 3ddeedb on an otherwise idle machine (rc 0), and 23 minutes from a fresh clone of
+commit 38df585 with an empty HOME at low priority on an otherwise idle machine (rc 0). The flow part through
 placement is the longest, and its checks on the placed design run side by side. Threads are pinned by
 `NUM_CORES` (default 8). Detailed routing needs about 32 GB with the rails' V1 arrays out
 (`runs/route_memory.rst`).

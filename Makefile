@@ -27,12 +27,12 @@ hash_synth = cat rtl/*.sv; echo '$(DONT_USE)'; \
 	$(call config_section,DESIGN); $(call config_section,LIBRARIES AND CORNERS); $(call config_section,SYNTHESIS)
 hash_floorplan = cat $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pdn.tcl; $(call config_section,FLOORPLAN)
-hash_place = cat $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl flow/fanout_bound.tcl; $(call config_section,PLACEMENT)
+hash_place = cat $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl; $(call config_section,PLACEMENT)
 hash_cts = cat $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/hold_class.tcl \
-	flow/port_registers.tcl flow/port_leaves.tcl flow/fanout_bound.tcl; \
+	flow/port_registers.tcl flow/port_leaves.tcl; \
 	$(call config_section,CLOCK TREE)
 hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/layer_rc.tcl flow/hold_class.tcl \
-	flow/port_registers.tcl flow/port_leaves.tcl flow/fanout_bound.tcl; \
+	flow/port_registers.tcl flow/port_leaves.tcl; \
 	$(call config_section,ROUTING); $(call config_section,CLOCK TREE)
 hash_route = cat $(RESULTS)/5_1_grt.odb flow/rail_vias_out.tcl flow/rail_vias_in.tcl; $(call config_section,ROUTING); \
 	$(call config_section,DETAILED ROUTING)

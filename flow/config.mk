@@ -53,10 +53,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_ORDER_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-# Each design repair builds nets of at most REPAIR_MAX_FANOUT loads (flow/fanout_bound.tcl), from the placement
-# stage's first repair on. Read by every stage from placement to global route, so their hashes take this file.
-export PRE_RESIZE_TCL = $(FLOW_DIR)/fanout_bound.tcl
-export REPAIR_MAX_FANOUT = 24
 export TNS_END_PERCENT = 100
 export PLACE_REPAIR_ITERATIONS = 2000
 export HOLD_SLACK_MARGIN = 20

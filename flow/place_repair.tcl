@@ -1,6 +1,3 @@
-# The step reads the floorplan's constraints afresh, so the flow's fanout bound is set again.
-source $::env(FLOW_DIR)/fanout_bound.tcl
-
 # SETUP REPAIR
 # Setup is repaired against the slow corner, which binds every setup path here. Hold waits for the clock tree.
 log_cmd repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(PLACE_REPAIR_ITERATIONS) \

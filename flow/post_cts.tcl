@@ -1,6 +1,3 @@
-# The tree stage's design repair, after the chains are restitched, keeps the flow's fanout bound.
-source $::env(FLOW_DIR)/fanout_bound.tcl
-
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder leaves a few registers on nets that also drive its buffers, and its long-wire repair then puts a
 # buffer in front of such a net: the third route's worst clock slew (132 ps at TT against 60) was a register on

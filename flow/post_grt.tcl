@@ -8,15 +8,14 @@
 set slew_margin [expr {[info exists ::env(SLEW_REPAIR_MARGIN)] ? $::env(SLEW_REPAIR_MARGIN) : 0}]
 
 proc drv_counts {} {
-    # The fanout bound is set by pre_grt.tcl; without one the count of fanout violations crashes this OpenROAD.
-    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-        [sta::max_fanout_violation_count]]
+    # No fanout limit is set, and the count of fanout violations crashes this OpenROAD without one.
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 estimate_parasitics -global_routing
-lassign [drv_counts] slew_before cap_before fanout_before
-puts [format "post_grt: after setup repair %d slew, %d capacitance and %d fanout violations, worst slew slack %.1f ps" \
-    $slew_before $cap_before $fanout_before [sta::max_slew_check_slack]]
+lassign [drv_counts] slew_before cap_before
+puts [format "post_grt: after setup repair %d slew and %d capacitance violations, worst slew slack %.1f ps" \
+    $slew_before $cap_before [sta::max_slew_check_slack]]
 
 set insts_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
@@ -32,17 +31,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set insts_after [llength [[ord::get_db_block] getInsts]]
 
 estimate_parasitics -global_routing
-lassign [drv_counts] slew_after cap_after fanout_after
-puts [format "post_grt: after slew repair (margin %s%%) %d slew, %d capacitance and %d fanout violations, worst slew slack %.1f ps, %d cells added" \
-    $slew_margin $slew_after $cap_after $fanout_after [sta::max_slew_check_slack] [expr {$insts_after - $insts_before}]]
+lassign [drv_counts] slew_after cap_after
+puts [format "post_grt: after slew repair (margin %s%%) %d slew and %d capacitance violations, worst slew slack %.1f ps, %d cells added" \
+    $slew_margin $slew_after $cap_after [sta::max_slew_check_slack] [expr {$insts_after - $insts_before}]]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # A slew or capacitance violation left here reaches sign-off's electrical check, which decides.
-if {$slew_after > 0 || $cap_after > 0 || $fanout_after > 0} {
+if {$slew_after > 0 || $cap_after > 0} {
     puts "post_grt: violations remain after the repair"
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_check_types -max_slew -max_capacitance -violators
 }
 
 write_guides $::env(RESULTS_DIR)/route.guide

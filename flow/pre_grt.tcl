@@ -1,6 +1,3 @@
-# Global route's design repair keeps the flow's fanout bound.
-source $::env(FLOW_DIR)/fanout_bound.tcl
-
 # GLOBAL ROUTING LAYERS
 # With the platform's flat 0.25 the global router kept 87% of the wire on M2 and M3 (35% and 34% of their
 # capacity, M7 0.1%), and the detailed router's first pass left 38,992 violations, 91% of them on M2 and M3

@@ -225,7 +225,8 @@ timing views are estimates.
      - 306.18 x 153.09
    * - :doc:`twelfth_route` (release 1.3 with the tracker's cut-slot repair)
      - 0610120, SBG 8
-     - every stage to GDS from an empty build folder at commit afce70d; sign-off of both
+     - every stage to GDS from an empty build folder at commit afce70d, and again from a clean
+       checkout at commit 2df53dc with the same figures; sign-off of both
        configurations: port skew met at every corner (49.6 ps at SS), data slew missed on two
        scan-enable nets (356.5 ps at SS, 360.3 ps at FF), which is in ``signoff/pending``
      - -11.7 at the tree stage; -31.1 at global route; -11.3 before the ECO stage; +7.1 at sign-off

@@ -223,6 +223,25 @@ of ``tests/bench/run.py`` (``lost_cut_dmrs_end``, ``lost_cut_config``, ``lost_cu
 with its bad cases, the scan shift through all 16 chains of the final netlist with both bad chain files
 failing, and the SLVT share (12.56% of 138,492 cells).
 
+Rebuild from a clean checkout
+-----------------------------
+
+The flow was built once more from a clean checkout at commit 2df53dc, whose flow, Makefile and
+constraints equal those of commit afce70d, with ``make signoff`` at 8 threads and an empty build
+folder. The placed database is the same byte for byte (``3_5_place_dp`` sha1 7f9980ffb9e5...), global
+route added 228 hold buffers, detailed routing ended with no violation after the same seven passes
+(31,335, 3,280, 1,981, 36, 3, 3, then 0) in 5,160 s at a peak of 30.9 GB, and the ECO stage printed
+the same lines (16 cells swapped; recovery to setup +7.1 ps and fast hold +2.1 ps by its own timer; 49
+slew pins). From the empty build folder to the GDS it took 3 h 21 min. Both configurations ended
+SIGNOFF OPEN on electrical alone, the slew miss listed in ``signoff/pending`` (38, 37 and 49 pins at
+SS, TT and FF; worst 356.5 ps at SS): the locked bench's with 28 checks passing, the
+resynchronization configuration's with 29 (faults among them). In each, slack passed 36 of 36 items
+(setup +7.095 ps at SS, hold +3.274 ps at FF in func and shift mode, a chain link into
+``tracker.linear_mantissa[4]``), clocks passed with the port skew of ``clk`` at 49.6 ps at SS, and
+the record check passed 18 of 18 figures against ``runs/signoff.csv`` (wire 629.9 mm, power 73.265
+mW, 138,492 cells). The project's own checks passed beside the first run, and ``make power-report``
+gave 38.887 mW outside the SRAMs, with its two bad cases failing.
+
 Not run
 -------
 

@@ -22,7 +22,9 @@ commit 0610120 (SBG 8), in which each estimator subband result also carries its 
 slot parity and the tracker keeps the slot settings of the two newest slots, so that a slot cut at the
 end of its DMRS symbol stays its source's last slot and finishes with its own `GAIN_INIT` and `LOOP`
 (design specification, Tracker). Its flow holds the port registers near their mean clock arrival
-(`runs/twelfth_route.rst`). It was built from an empty build folder at commit afce70d. The layout meets
+(`runs/twelfth_route.rst`). It was built from an empty build folder at commit afce70d, and built again
+from a clean checkout at commit 2df53dc by `make signoff`, which gave the same placed database byte for
+byte and the same sign-off figures in both configurations. The layout meets
 setup (+7.1 ps at SS) and hold (+3.3 ps at FF) in both modes. The die is 310.50 x 157.41 um (0.0489
 mm2), as in every release. The block is flat, so its timing is the flat timing of this one netlist.
 
@@ -103,8 +105,8 @@ route's database (SIGNOFF PASS, 29 checks, record 18 of 18). Release 1.1 has the
 Not signed off: release 1.3 as a whole (data slew, above), figures that rest on the SRAMs' typical-only
 views (their paths, power and drop are estimates), and the open items below.
 
-To rebuild the layout from a clean checkout: `make signoff RECORD=--record` (3 h 57 min to the GDS at
-8 threads on the twelfth route, 31.6 GB for detailed routing, then about 30 minutes a configuration), then `make views`; a release adds
+To rebuild the layout from a clean checkout: `make signoff RECORD=--record` (3 h 21 min to the GDS at
+8 threads at commit 2df53dc and 3 h 57 min at commit afce70d, up to 31.6 GB for detailed routing, then about 30 minutes a configuration), then `make views`; a release adds
 `signoff run signoff/sapodilla_eq.toml --release --out build/signoff-release` and the same for the
 resynchronization configuration.
 
@@ -130,7 +132,9 @@ otherwise idle machine (commit ccddd35, rc 0), 42.6 minutes from a fresh clone o
 low priority beside an ECO stage, a sign-off run and a global-route stage (rc 0), 28.7 minutes from a
 fresh clone of commit 58b4e72 at low priority beside a detailed route (rc 0), and 21.9 minutes from a
 fresh clone of commit 3ddeedb on an otherwise idle machine (rc 0), and 23 minutes from a fresh clone of
-commit 38df585 with an empty HOME at low priority on an otherwise idle machine (rc 0). The flow part through
+commit 38df585 with an empty HOME at low priority on an otherwise idle machine (rc 0), and 20.4 minutes
+from a fresh clone of commit 2df53dc with an empty HOME at low priority beside the synthesis and
+placement of a layout rebuild (rc 0). The flow part through
 placement is the longest, and its checks on the placed design run side by side. Threads are pinned by
 `NUM_CORES` (default 8). Detailed routing needs about 32 GB with the rails' V1 arrays out
 (`runs/route_memory.rst`).

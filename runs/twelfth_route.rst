@@ -207,8 +207,13 @@ while the buffer input ``place27417/A`` on ``net27414`` still read 348 ps behind
 slew builds up along the routed wire of a net with many loads, not at its driver. The step was not
 kept, and the ECO stage and finish ran again without it; the sign-off figures above are of that
 database, and the second configuration's run gave the same slew figures. The miss stands in
-``signoff/pending``. Its repair, a split of each net with a buffer among its loads by a placement and
-routing ECO on the routed database, or a fanout bound on the placement stage's repair, was not run.
+``signoff/pending``. A bound of 24 loads on every design repair of the flow, built once from an empty
+build folder, gave a layout that missed hold at TT and FF (worst -16.3 ps at FF, ``lane0.lead_tag[8]``
+to ``combiner.mask[2]``, 5 of 31,275 endpoints) and a wire length of 644.5 mm, and in a trial of the
+same flow placement's setup read -24.0 ps against -4.1 ps here, its repair driving 24 loads of
+datapath operand nets from ``BUFx2`` cells; the bound is not in the flow. The split of each of the
+two nets with a buffer among its loads, by a placement and routing ECO on the routed database, was
+not run.
 
 With the slew miss listed in ``signoff/pending``, the resynchronization configuration ran on the
 same database and ended SIGNOFF OPEN: 28 checks pass, among them faults (the fault that puts back

@@ -169,8 +169,11 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
   the placement stage's repair built (`net27414`, 85 loads, the SE pins of the tracker's reference
   registers; `net27631`, 95 loads, the SE pins of the LLR FIFO's entries). The slew builds up along the
   routed wire, not at the driver: a trial ECO step that moved both drivers to SLVT removed none of the
-  violations and was not kept. The next step is a split of each net with a buffer among its loads, by a
-  placement and routing ECO on the routed database, or a fanout bound on the placement stage's repair
+  violations and was not kept. A bound of 24 loads on every design repair of the flow gave, from an
+  empty build folder, a layout that missed hold at TT and FF (worst -16.3 ps at FF, 5 endpoints) and had
+  -24.0 ps of setup at placement against -4.1 ps here, since its repair drove 24 loads of datapath nets
+  from the weakest buffer; that bound is not in the flow. The next step is a split of each of the two
+  nets with a buffer among its loads, by a placement and routing ECO on the routed database
   (`runs/twelfth_route.rst`). Sign-off's timing, which uses the slow edges, passes in both modes.
 - Thin margins on the twelfth route: port skew of `clk` 49.6 ps at SS against 50.85 ps (the farthest
   register is `ingest.data_lane1[25]`, 49.6 ps before the mean, behind the ingest's clock gate, whose

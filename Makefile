@@ -17,7 +17,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C 
 
 config_section = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk
 
-.PHONY: all own-checks ci-resync synth floorplan place cts grt route eco finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image power-report power-report-bad \
+.PHONY: all own-checks ci-resync synth floorplan place cts grt route eco slew finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image power-report power-report-bad \
 	early clean-flow FORCE
 all: place
 
@@ -37,6 +37,9 @@ hash_grt = cat $(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/laye
 hash_route = cat $(RESULTS)/5_1_grt.odb flow/rail_vias_out.tcl flow/rail_vias_in.tcl; $(call config_section,ROUTING); \
 	$(call config_section,DETAILED ROUTING)
 hash_eco = cat $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl flow/recover.tcl flow/layer_rc.tcl
+hash_slew = cat $(RESULTS)/5_4_eco.odb flow/extract.tcl flow/slew_pins.tcl flow/slew_repair.tcl flow/slew_route.tcl \
+	flow/slew_check.tcl flow/layer_rc.tcl flow/rail_vias_out.tcl flow/rail_vias_in.tcl; $(call config_section,SLEW REPAIR); \
+	$(call config_section,DETAILED ROUTING)
 hash_finish = cat $(RESULTS)/5_route.odb
 
 previous_synth :=
@@ -46,7 +49,8 @@ previous_cts := place
 previous_grt := cts
 previous_route := grt
 previous_eco := route
-previous_finish := eco
+previous_slew := eco
+previous_finish := slew
 
 .SECONDEXPANSION:
 $(STAMPS)/%.hash: FORCE | $$(if $$(previous_$$*),$(STAMPS)/$$(previous_$$*).done)
@@ -86,14 +90,32 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	touch $@
 
 # The last setup misses are repaired on the routed database by threshold-voltage swaps alone, so no wire
-# changes. The database is written back as 5_route.odb, which the finish stage reads.
+# changes. The database is written as 5_4_eco.odb, which the slew stage reads.
 # ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's parasitics; without them the stage extracts its own.
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	$(if $(ECO_SPEF_SLOW),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract)
+	$(if $(ECO_SPEF_SLOW),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+		EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SPEF=5_4_eco.spef)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SPEF_SLOW=$(or $(ECO_SPEF_SLOW),$(RESULTS)/5_4_eco.spef) ECO_SPEF_FAST=$(or $(ECO_SPEF_FAST),$(RESULTS)/5_4_eco.spef)
+	touch $@
+
+# Data slew over the limit on the extracted routed wires is repaired by splitting each such net's loads among
+# new buffers, a placement and routing ECO on the ECO stage's database (flow/slew_repair.tcl, flow/slew_route.tcl).
+# The ECO stage's database and its extraction have the same wires, since its swaps keep every wire. The repaired
+# database is extracted again, and flow/slew_check.tcl fails the stage if any pin is still over its limit.
+$(STAMPS)/slew.done: $(STAMPS)/slew.hash
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_before \
+		EXTRACT_ODB=5_4_eco.odb EXTRACT_SPEF=5_5_before.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_repair.tcl RUN_LOG_NAME_STEM=5_5_slew_repair \
+		SLEW_SPEF=$(RESULTS)/5_5_before.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_route.tcl RUN_LOG_NAME_STEM=5_5_slew_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract_after \
+		EXTRACT_ODB=5_5_slew.odb EXTRACT_SPEF=5_5_slew.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_check.tcl RUN_LOG_NAME_STEM=5_5_slew_check \
+		SLEW_SPEF=$(RESULTS)/5_5_slew.spef
+	cp $(RESULTS)/5_5_slew.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # ORFS's do-finish stops before the GDS, so the merge is named as well.
@@ -101,7 +123,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash
 	$(ORFS) do-finish do-gds
 	touch $@
 
-synth floorplan place cts grt route eco finish: %: $(STAMPS)/%.done
+synth floorplan place cts grt route eco slew finish: %: $(STAMPS)/%.done
 
 # CHECKS
 FLOORPLAN_ODB ?= $(BUILD)/placed.odb

@@ -90,6 +90,14 @@ export HOLD_SLACK_MARGIN_SAME_LEAF = 10
 # estimated, and the worst loss from global route to routed hold was 27.1 ps (runs/power_recovery.rst).
 export HOLD_SLACK_MARGIN_SRAM = 30
 
+# SLEW REPAIR
+# Read by the slew stage alone (flow/slew_repair.tcl). A net with a pin within SLEW_ECO_MARGIN percent of its slew
+# limit on the extracted routed wires has its loads split among new SLEW_ECO_BUFFER cells, at most
+# SLEW_ECO_MAX_LOADS loads each.
+export SLEW_ECO_MARGIN = 3
+export SLEW_ECO_MAX_LOADS = 12
+export SLEW_ECO_BUFFER = BUFx4f_ASAP7_75t_R
+
 # DETAILED ROUTING
 # The router writes its database only when it ends. Seven passes took the last route to about twenty
 # violations, after which passes of half an hour each removed one or two; what is left goes to the ECO stage.

@@ -644,4 +644,4 @@ if {$entries_after != $entries_before} {
     error "eco: the wires changed from $entries_before to $entries_after entries"
 }
 puts "eco: $entries_after wire entries, as loaded"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -17,7 +17,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C 
 
 config_section = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk
 
-.PHONY: all own-checks ci-resync synth floorplan place cts grt route eco slew finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image power-report power-report-bad \
+.PHONY: all own-checks ci-resync synth floorplan place cts grt route eco slew slew-check-bad finish ci ci-signoff ci-flow checks views signoff check-floorplan check-floorplan-bad vt-mix layout-image scan-shift scan-shift-bad grid-trials route-image power-report power-report-bad \
 	early clean-flow FORCE
 all: place
 
@@ -124,6 +124,18 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash
 	touch $@
 
 synth floorplan place cts grt route eco slew finish: %: $(STAMPS)/%.done
+
+# The slew stage's check must fail on the ECO stage's database, before the repair, with its extraction.
+SLEW_BAD := $(BUILD)/slew_bad
+slew-check-bad:
+	rm -rf $(SLEW_BAD) && mkdir -p $(SLEW_BAD)/results/asap7/sapodilla_eq/base
+	cp $(RESULTS)/5_4_eco.odb $(SLEW_BAD)/results/asap7/sapodilla_eq/base/5_5_slew.odb
+	cp $(RESULTS)/5_1_grt.sdc $(SLEW_BAD)/results/asap7/sapodilla_eq/base/
+	if $(ORFS) WORK_HOME=$(SLEW_BAD) run RUN_SCRIPT=$(CURDIR)/flow/slew_check.tcl RUN_LOG_NAME_STEM=slew_check_bad \
+		SLEW_SPEF=$(RESULTS)/5_5_before.spef > $(SLEW_BAD)/check.log 2>&1; \
+	then echo "the slew check passed the database before the repair"; exit 1; fi
+	grep "slew check:" $(SLEW_BAD)/check.log
+	grep -q "pins over their slew limit after the repair" $(SLEW_BAD)/check.log
 
 # CHECKS
 FLOORPLAN_ODB ?= $(BUILD)/placed.odb

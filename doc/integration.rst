@@ -408,10 +408,6 @@ Known limits
 - The ``RF_PHASOR`` window holds at most 32 entries, which covers SBG up to 16 of the architecture's
   range of 8 to 24. The block is built at SBG 8 (16 entries). A build above SBG 16 would need the
   window moved.
-- On the release 1.3 layout, 38 SE pins at SS and 49 at FF, on two scan-enable nets of the tracker's
-  reference registers and the LLR FIFO's entries, see a slew of up to 360 ps against the kit's 320 ps.
-  ``scan_en`` is held in the functional mode, and the block's timing with these edges passes in both
-  modes.
 - The SRAMs have typical-only timing views. Every timing and power figure that rests on them is an
   estimate.
 - The hold margin at the fast corner is thin (see the runs record).

@@ -225,14 +225,14 @@ timing views are estimates.
      - 306.18 x 153.09
    * - :doc:`twelfth_route` (release 1.3 with the tracker's cut-slot repair)
      - 0610120, SBG 8
-     - every stage to GDS from an empty build folder at commit afce70d, and again from a clean
-       checkout at commit 2df53dc with the same figures; sign-off of both
-       configurations: port skew met at every corner (49.6 ps at SS), data slew missed on two
-       scan-enable nets (356.5 ps at SS, 360.3 ps at FF), which is in ``signoff/pending``
+     - every stage to GDS from an empty build folder at commit afce70d, the route stage's database
+       again from clean checkouts at commits 2df53dc and 372b72b; the slew stage (commit 4e96036)
+       split two scan-enable nets on the routed database; sign-off of both configurations: SIGNOFF
+       PASS (28 and 29 checks), data slew 309.6 ps at SS with no pin over, port skew 49.6 ps at SS
      - -11.7 at the tree stage; -31.1 at global route; -11.3 before the ECO stage; +7.1 at sign-off
      - -0.25 at global route; 0 at sign-off
      - +3.3 ps at FF (sign-off, a chain link)
      - 0
      - 0 (router and sign-off)
-     - 138,492 in the final netlist (131,029 synthesized), SLVT 12.56%; 38.89 mW outside the SRAMs
+     - 138,508 in the final netlist (131,029 synthesized), SLVT 12.56%; 38.89 mW outside the SRAMs
      - 306.18 x 153.09

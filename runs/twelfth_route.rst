@@ -7,7 +7,9 @@ settings, and the flow of commit e330587, which holds the port registers near th
 arrival. A first run reached the ECO stage's extraction and was then lost with its build folder. The
 figures below are from a second run of every stage, from an empty build folder at commit afce70d and 8
 threads (``make finish``, then ``make signoff RECORD=--record``). Its placed database is the first run's, byte for byte, and
-the tree and global-route figures below are the same in both.
+the tree and global-route figures below are the same in both. The slew stage of commit 4e96036, a
+placement and routing ECO between the ECO stage and finish, then split two scan-enable nets whose data
+slew was over the kit's limit; the layout as it stands, and its sign-off, are under Slew stage below.
 
 Why the eleventh route missed the port skew
 -------------------------------------------
@@ -133,8 +135,8 @@ The stage's timer counted 49 pins over the kit's slew limit before the recovery 
 recovery may add none); they are the pins that sign-off's electrical check reports below. From an empty build folder to the GDS the second
 run took 3 h 57 min at 8 threads.
 
-Sign-off
---------
+Sign-off before the slew stage
+------------------------------
 
 The locked bench's configuration ran first, beside the project's own checks, and ended SIGNOFF FAIL
 with 27 checks passing and one failing, electrical, which was not then in ``signoff/pending``. Run
@@ -247,8 +249,68 @@ the record check passed 18 of 18 figures against ``runs/signoff.csv`` (wire 629.
 mW, 138,492 cells). The project's own checks passed beside the first run, and ``make power-report``
 gave 38.887 mW outside the SRAMs, with its two bad cases failing.
 
+Slew stage
+----------
+
+The slew stage (``make slew``, commit 4e96036) runs on the ECO stage's database. It extracts it
+(``flow/extract.tcl``) and lists, with the timer's own slew check at the slow and the fast corner, every
+pin within 3% of its limit or over it (310.4 ps against the kit's 320 ps): 50 pins at slow and 77 at
+fast, on two nets. Each of those nets has its loads split by halves of their bounding box into parts of
+at most 12, each part behind a new ``BUFx4f`` at its centre (``flow/slew_repair.tcl``)::
+
+    slew: net27414                  85 loads, worst 360.3 ps, driver place27418 (BUFx10_ASAP7_75t_L), 8 buffers
+    slew: net27631                  95 loads, worst 325.7 ps, driver place27635 (BUFx24_ASAP7_75t_L), 8 buffers
+    slew: 2 nets split with 16 buffers
+
+Both nets are scan-enable nets, held constant by case analysis in both sign-off modes, so no timed path
+runs through the new buffers; the scan shift through every chain of the final netlist uses them. Only
+the 16 buffers were legalized (every other cell locked), and the 18 touched nets were routed again by
+an incremental global route and a detailed route of the routed database (``flow/slew_route.tcl``): 104
+router violations after the first pass, 15, 6, then 0 after the fourth, no antenna violation, 30
+minutes at 8 threads and a peak of 28.4 GB. On the new extraction ``flow/slew_check.tcl`` found no pin
+over its limit; the worst data slew is 309.6 ps at slow (``_193560_/C``, on a net the stage did not
+touch) and 302.9 ps at fast (an SE pin of the LLR FIFO on a scan-enable net under the bound), with setup
++7.1 ps at slow and hold +2.2 ps at fast by the stage's own timer, as before it. ``make
+slew-check-bad`` runs the same check on the ECO stage's database before the repair and fails as
+required, with 38 pins over at slow and 49 at fast (worst 356.5 and 360.3 ps). The whole stage took 36
+minutes.
+
+A trial of the stage at 6 threads in a scratch build folder gave the same repaired database byte for
+byte as the flow's run at 8 threads (sha1 edaf53fd...), and the ECO stage, run again for the stage's
+new output name, wrote the same database as before (sha1 d3321686...). A clean checkout at commit
+372b72b, built through the route stage at 8 threads from an empty build folder, gave the same filled
+routed database as this build (``5_3_fillcell``, sha1 63fa7b61...), which is the ECO stage's input;
+the ECO and slew stages were not run in that checkout.
+
+Sign-off after the slew stage
+-----------------------------
+
+With the slew row taken out of ``signoff/pending``, both configurations ran on the repaired layout
+with ``--record``, one after the other. A first run of the locked bench's configuration, started while
+the row was still listed, was stopped after its electrical check failed on that row, which no pin
+matched any more; it gave no verdict. The resynchronization configuration then ended SIGNOFF PASS with 29
+checks passing (faults among them: release 1.2's resynchronization is caught), and the locked bench's configuration, run again from its start, ended SIGNOFF PASS with 28 (gatesim 24
+of 24, mutants 26 of 30 and 16 of 20, coverage 99.2% of lines and 96.7% of branches, drc, lvs, equiv,
+ir 1.27%, power 73.3 mW; 38.887 mW outside the SRAMs by ``make power-report``).
+Electrical passes at every corner in both modes::
+
+    pass slew/func/SS: 0 pins over; worst _193560_/C 0.3096 ns (at most 0.32)
+    pass slew/func/TT: 0 pins over; worst _193560_/C 0.2949 ns (at most 0.32)
+    pass slew/func/FF: 0 pins over; worst llr_output.gen_entry[13].stored[13]$_DFF_P_/SE 0.3029 ns (at most 0.32)
+
+Slack passes 36 of 36 items (setup +7.143 ps at SS, ``tracker.reference_queue[0][8]`` to
+``tracker.product_real_low[25]``; hold +3.295 ps at FF in func and shift mode, the chain link into
+``tracker.linear_mantissa[4]``), and clocks 16 of 16, with the port skew of ``clk`` at 49.6, 36.5 and
+30.3 ps at SS, TT and FF (0 of 441 port registers over) and clock slew 46.8 ps at TT. Wire is 630.0
+mm, power 73.265 mW and cell area 19,097 um2. The project's own checks passed beside the runs: the
+four cut-slot runs each BENCH PASS, the floorplan check (52.42%) with its bad cases, the scan shift
+through all 16 chains of the final netlist with both bad chain files failing, and the SLVT share
+(12.56% of 138,508 cells). ``make views`` wrote the hand-off views of this database; timed from the
+views alone, func mode has setup +7.1 ps at SS and hold +3.3 ps at FF, and shift mode +5,090.4 ps and
++3.3 ps, with 15,168 of 15,168 chain links timed in each.
+
 Not run
 -------
 
-The slew repair above, ``make views`` on this layout (the views and their figures in the README are
-the eleventh route's), and ``signoff run --release`` of either configuration (items are open).
+The ECO and slew stages in a clean checkout, and ``signoff run --release`` of either configuration,
+as of this record.

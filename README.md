@@ -9,12 +9,12 @@ LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRA
 
 ![Routed layout of release 1.3, M2 to M7 (twelfth route)](runs/twelfth_route_routing.png)
 
-**Status: release 1.3 is laid out as the twelfth route and not signed off: both sign-off configurations
-end SIGNOFF OPEN on one check, electrical, where 38 pins at SS and 49 at FF exceed the kit's 320 ps
-slew limit (worst 356.5 ps at SS), on the loads of two scan-enable nets; the miss stands in
-`signoff/pending`.** The port skew of `clk`, open on the eleventh route, now passes at every corner
-(49.6 ps at SS, 36.5 ps at TT, 30.3 ps at FF, against 50.85 ps). Release 1.2 (commit 538fe95) stays the
-signed-off release (SIGNOFF PASS). Release 1.3 changes the ingest's resynchronization after a lost,
+**Status: release 1.3 is laid out as the twelfth route with the flow's slew stage, and both sign-off
+configurations end SIGNOFF PASS on it (the locked bench's with 28 checks, the resynchronization
+configuration's with 29).** The slew stage (commit 4e96036) split the two scan-enable nets
+whose data slew was over the kit's 320 ps on the routed database, so that no pin is over it at any
+corner (worst 309.6 ps at SS). Release 1.2 (commit 538fe95) stays the last release signed off with
+`--release`. Release 1.3 changes the ingest's resynchronization after a lost,
 cut-short or out-of-line slot (interface specification, Resynchronization, From release 1.3), counts a
 slot as late only when its own DMRS pair 0 waits for its sequence, takes `GAIN_INIT` and `LOOP` once
 per slot, and has the tracker rewrite each entry with its own gain. The twelfth route is its RTL of
@@ -22,58 +22,61 @@ commit 0610120 (SBG 8), in which each estimator subband result also carries its 
 slot parity and the tracker keeps the slot settings of the two newest slots, so that a slot cut at the
 end of its DMRS symbol stays its source's last slot and finishes with its own `GAIN_INIT` and `LOOP`
 (design specification, Tracker). Its flow holds the port registers near their mean clock arrival
-(`runs/twelfth_route.rst`). It was built from an empty build folder at commit afce70d, and built again
-from a clean checkout at commit 2df53dc by `make signoff`, which gave the same placed database byte for
-byte and the same sign-off figures in both configurations. The layout meets
-setup (+7.1 ps at SS) and hold (+3.3 ps at FF) in both modes. The die is 310.50 x 157.41 um (0.0489
-mm2), as in every release. The block is flat, so its timing is the flat timing of this one netlist.
+(`runs/twelfth_route.rst`). Its stages through detailed routing were built from an empty build folder
+at commit afce70d and again from clean checkouts at commits 2df53dc and 372b72b, each time to the same
+routed database byte for byte; the ECO and slew stages and finish ran on it at commit 4e96036. The
+layout meets setup (+7.1 ps at SS) and hold (+3.3 ps at FF) in both modes and the port skew of `clk`
+(49.6 ps at SS against 50.85 ps). The die is 310.50 x 157.41 um (0.0489 mm2), as in every release. The
+block is flat, so its timing is the flat timing of this one netlist.
 
 ## Targets and measured results
 
-Measured on the twelfth route (release 1.3, RTL 0610120, built at commit afce70d) by its sign-off runs
-of both configurations unless the source says otherwise. The hand-off views (`make views`) were not
-written for this route.
+Measured on the twelfth route with the slew stage (release 1.3, RTL 0610120, flow of commit 4e96036) by
+its sign-off runs of both configurations unless the source says otherwise; the hand-off views (`make
+views`) were written from the same database.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | compute clock at SS 0.63 V, 100 C, 5% OCV | 1017 ps | met: +7.1 ps after extraction (sign-off); -31.1 ps at global route, -11.3 ps before the ECO stage | runs/twelfth_route, runs/signoff.csv |
 | hold at SS and FF | 8 ps uncertainty | met: +3.3 ps worst (FF, a chain link into `tracker.linear_mantissa[4]`), every mode and corner; 228 hold buffers added at global route | runs/twelfth_route |
 | clock slew at TT | 60 ps | met: 46.8 ps worst | sign-off clocks |
-| data slew | 320 ps (the kit's limit) | **missed: 356.5 ps at SS (38 pins over), 348.9 ps at TT (37), 360.3 ps at FF (49)**, all on the loads of two scan-enable nets; in `signoff/pending` | runs/twelfth_route, Open items |
+| data slew | 320 ps (the kit's limit) | met: 0 pins over at any corner; worst 309.6 ps at SS and 294.9 ps at TT (`_193560_/C`), 302.9 ps at FF (an SE pin of the LLR FIFO), after the slew stage split two scan-enable nets | sign-off electrical, runs/twelfth_route |
 | port skew | 50.85 ps | met: 49.6 ps at SS (`ingest.data_lane1[25]`), 36.5 ps at TT, 30.3 ps at FF; 0 of 441 port registers of `clk` over at any corner; `reg_clk` 4.6 ps | sign-off clocks |
 | register port clock | 200 MHz, asynchronous | crossings bounded in the SDC; sign-off crossings passes | sign-off crossings |
-| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 1,007 or 1,008 on each `clk` chain (15,168); shift timed by sign-off at 10 ns with every register clocked (+5,091.2 ps setup at SS, +3.3 ps hold at FF); every chain shifts in gate-level simulation of the final netlist, and both bad chain files fail (`make own-checks`); the views' count of timed chain links was not repeated on this route | runs/twelfth_route |
+| scan shift | 100 MHz | 16 chains, 58 flops on `reg_clk` and 1,007 or 1,008 on each `clk` chain (15,168); shift timed by sign-off at 10 ns with every register clocked (+5,091.0 ps setup at SS, +3.3 ps hold at FF); the views time 15,168 of 15,168 chain links in both modes; every chain shifts in gate-level simulation of the final netlist, the slew stage's buffers included, and both bad chain files fail (`make own-checks`) | runs/twelfth_route |
 | port budgets | RE 407 ps, descriptor 458 ps, LLR 509 ps, register port 2.5 ns | in the SDC by mean clock arrival; sign-off slack passes in both modes | constraints/func.sdc |
 | throughput | 2 RE per cycle | 2000 RE per 1000 cycles | bench `workload` |
 | RE-to-LLR latency | at most 20 cycles | 18 (20 under backpressure); the bench's latency assertions pass in sign-off's gate-level runs of the final and the synthesized netlists | sign-off gatesim |
 | DMRS-to-phasor latency | at most 44 cycles | 41 (42 under backpressure), as above | as above |
 | coverage | 90% of lines and branches | 99.2% of lines and 96.7% of branches, no exclusion | sign-off coverage, CI |
 | mutants | 85% of the full draw, 70% of the control draw | 26 of 30 and 16 of 20 (locked bench); 29 of 30 and 15 of 20 (resynchronization bench) | sign-off mutants |
-| SLVT share | at most 25% of cells | 12.56% of 138,492 cells in the final netlist | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | 12.56% of 138,508 cells in the final netlist | scripts/vt_mix.py |
 | outline | 2:1 at 52% starting utilization, die at most 48,876 um2 | 306.18 x 153.09 um core at 52.42% (the outline of release 1.0, fixed at RTL freeze), die 48,875.8 um2 | doc/plan.rst, Outline; floorplan check |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps on M9 only, with stack pads on M3 to M8 | flow/pdn.tcl, floorplan check |
 | static IR drop | 3% per rail | 1.27% worst (8.9 mV, VSS; static, fed at the M9 pins; SRAM power from Liberty and the specification's figures, so an estimate) | sign-off ir |
 | power | none | 73.3 mW on the workload at TT by sign-off, of which 34.4 mW in the SRAMs (their Liberty power and the specification's figures added, so counted twice); 53.4 mW with the SRAMs at the specification's figures, of which 38.9 mW outside the SRAMs (38.0 on the eleventh route, 38.9 on release 1.2; the recovery's target of 35.6 mW is missed); SRAMs from typical-only views, an estimate | runs/signoff.csv, `make power-report` |
 | routing | no violation | 0 in the router's report and in sign-off's routing and drc checks | sign-off routing, drc |
-| size | about 51,000 cells as placed | 131,029 at synthesis at SBG 8, the smallest planned SBG (131,022 as sign-off counts them); 138,492 in the final netlist (cell area 19,095 um2) | sign-off size |
+| size | about 51,000 cells as placed | 131,029 at synthesis at SBG 8, the smallest planned SBG (131,022 as sign-off counts them); 138,508 in the final netlist (cell area 19,097 um2), 16 of them the slew stage's buffers | sign-off size |
 
 ## Releases
 
-Release 1.3 is the twelfth route's database (RTL 0610120), built from an empty build folder at commit
-afce70d (`make finish`, then the sign-off runs). The two configurations, which share
-`signoff/sapodilla_eq.common.toml`, ran one after the other on the one layout with `--record`:
+Release 1.3 is the twelfth route's database (RTL 0610120) with the flow's slew stage, built by `make
+finish` at commit 4e96036 on the routed database that an empty build folder at commit afce70d gave
+(`runs/twelfth_route.rst`, Slew stage). The two configurations, which share
+`signoff/sapodilla_eq.common.toml`, ran one after the other on that layout with `--record`:
 `signoff/sapodilla_eq_resync.toml`, with the ten resynchronization runs beside the workload and
-register traffic runs and a fault that puts back release 1.2's resynchronization, ended SIGNOFF OPEN
-(28 checks pass, faults among them; electrical open); `signoff/sapodilla_eq.toml`, with the locked
-bench's twelve runs, ended SIGNOFF FAIL in its first run, before the slew miss was listed in
-`signoff/pending` (27 checks pass; electrical fails), and SIGNOFF OPEN in a second run after it (27
-checks pass, the same figures; electrical open). The project's own checks (`make own-checks`) pass on the final database and
-netlist, the four cut-slot runs of `tests/bench/run.py` among them. The port skew of `clk` passes at
-every corner, and the integration notes no longer state a lower margin for `re_tag` or the scan ports.
-No `--release` run was made, since items are open. Against the eleventh route (RTL 2321682) it has the
-tracker's cut-slot repair, 157 more scan flops (15,168), 138,492 cells in the final netlist against
-137,278, and setup +7.1 ps against +14.8 ps and hold +3.3 ps against +10.7 ps. The hand-off views
-were not written for the twelfth route.
+register traffic runs and a fault that puts back release 1.2's resynchronization, ended SIGNOFF PASS
+(29 checks, faults among them); `signoff/sapodilla_eq.toml`, with the locked bench's twelve runs, ended SIGNOFF PASS (28 checks; gatesim 24 of 24, mutants 26 of 30 and 16 of 20). In both, electrical
+passes with no pin over the slew limit at SS, TT or FF, setup is +7.1 ps at SS and hold +3.3 ps at FF in
+both modes, and the port skew of `clk` is 49.6, 36.5 and 30.3 ps at SS, TT and FF. The project's own
+checks (`make own-checks`) pass on the final database and netlist, the four cut-slot runs of
+`tests/bench/run.py` among them, and `make views` wrote the hand-off views of this database (setup +7.1
+ps at SS and hold +3.3 ps at FF in func mode; +5,090.4 ps and +3.3 ps in shift mode, with 15,168 of
+15,168 chain links timed). No `--release` run of this layout is recorded here yet. Against the eleventh route (RTL 2321682)
+it has the tracker's cut-slot repair, 157 more scan flops (15,168), 138,508 cells in the final netlist
+against 137,278, and setup +7.1 ps against +14.8 ps and hold +3.3 ps against +10.7 ps. Before the slew
+stage the twelfth route ended SIGNOFF OPEN in both configurations on its data slew (38 pins over at SS
+and 49 at FF, worst 360.3 ps).
 
 The eleventh route (RTL 2321682, `runs/eleventh_route.rst`) was release 1.3's first layout; its
 sign-off ended SIGNOFF OPEN on the port skew of `clk` (70.2 ps at SS), and its hand-off views gave
@@ -102,11 +105,14 @@ checks, record 18 of 18; setup +3.2 ps, hold +2.2 ps). Release 1.0 is commit 946
 route's database (SIGNOFF PASS, 29 checks, record 18 of 18). Release 1.1 has the same RTL and die as
 1.0, and halves the hold buffers.
 
-Not signed off: release 1.3 as a whole (data slew, above), figures that rest on the SRAMs' typical-only
-views (their paths, power and drop are estimates), and the open items below.
+Not signed off: figures that rest on the SRAMs' typical-only views (their paths, power and
+drop are estimates), and the open items below.
 
-To rebuild the layout from a clean checkout: `make signoff RECORD=--record` (3 h 21 min to the GDS at
-8 threads at commit 2df53dc and 3 h 57 min at commit afce70d, up to 31.6 GB for detailed routing, then about 30 minutes a configuration), then `make views`; a release adds
+To rebuild the layout from a clean checkout: `make signoff RECORD=--record` (about 4 h to the GDS at 8
+threads: 3 h 21 min to the route stage's end at commit 2df53dc and 3 h 7 min at commit 372b72b, then
+about 5 minutes for the ECO stage, 36 for the slew stage and 8 for finish at commit 4e96036; up to 32
+GB for detailed routing and 28.4 GB for the slew stage's; then about 25 minutes a configuration), then
+`make views`; a release adds
 `signoff run signoff/sapodilla_eq.toml --release --out build/signoff-release` and the same for the
 resynchronization configuration.
 
@@ -115,8 +121,9 @@ resynchronization configuration.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the resynchronization configuration's lock, design and bench checks, the project's own checks (model, four-state X check, register-file proof, unit tests), and the flow through placement with its checks (check_setup clean in every mode, shift included) and `signoff run --early`, side by side |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages under `build/flow`, each redone only when the content of its inputs changed |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `slew`, `finish` | flow stages under `build/flow`, each redone only when the content of its inputs changed |
 | `make eco` | the timing ECO on the routed database, between `route` and `finish`: threshold-voltage swaps only (data cells and launch branches faster, capture branches slower, then data cells with setup to spare slower for power), checked for setup, hold and slew, so no cell moves and no wire changes |
+| `make slew` | the slew stage on the ECO stage's database, between `eco` and `finish`: every net with a pin within 3% of its slew limit or over it on the extracted routed wires, at either corner, has its loads split among new buffers, which alone are legalized; the touched nets are routed again, the result is extracted again, and the stage fails if any pin is over its limit (`flow/slew_repair.tcl`, `flow/slew_route.tcl`, `flow/slew_check.tcl`); `make slew-check-bad` must fail on the ECO stage's database before the repair |
 | `make power-report` | sign-off's per-instance power table by group (clock network, registers, hold and repair buffers, logic, SRAMs) and leakage by flavour, with the SRAMs both by their Liberty and by the specification's figures; `power-report-bad` must fail on a damaged table |
 | `make signoff` | every stage from a clean checkout to GDS, then both configurations' `signoff run` one after the other (`signoff/sapodilla_eq.toml` with the locked bench, `signoff/sapodilla_eq_resync.toml` with the resynchronization runs and their fault), beside the first the project's own checks on the final database and netlist (`make own-checks`: those of `make checks`, the floorplan, supply and pin check and its three bad cases, the scan shift through every chain and its bad cases, the SLVT share), then the power report; `RECORD=--record` renews `runs/signoff.csv` |
 | `make eco_copy` ... `eco_finish` (at commit 179004b) | the functional ECO's stages on release 1.2's final database (`mk/eco.mk`, which this checkout no longer includes): the patched copy, its synthesis with the frozen settings, the netlist change, placement and routing of the touched nets, timing before and after by class, finish and GDS |
@@ -164,20 +171,14 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
 
 ## Open items
 
-- Data slew on release 1.3's twelfth route (`signoff/pending`): 38 pins at SS, 37 at TT and 49 at FF
-  over the kit's 320 ps, worst 356.5 ps at SS and 360.3 ps at FF, all loads of two scan-enable nets that
-  the placement stage's repair built (`net27414`, 85 loads, the SE pins of the tracker's reference
-  registers; `net27631`, 95 loads, the SE pins of the LLR FIFO's entries). The slew builds up along the
-  routed wire, not at the driver: a trial ECO step that moved both drivers to SLVT removed none of the
-  violations and was not kept. A bound of 24 loads on every design repair of the flow gave, from an
-  empty build folder, a layout that missed hold at TT and FF (worst -16.3 ps at FF, 5 endpoints) and had
-  -24.0 ps of setup at placement against -4.1 ps here, since its repair drove 24 loads of datapath nets
-  from the weakest buffer; that bound is not in the flow. The next step is a split of each of the two
-  nets with a buffer among its loads, by a placement and routing ECO on the routed database
-  (`runs/twelfth_route.rst`). Sign-off's timing, which uses the slow edges, passes in both modes.
 - Thin margins on the twelfth route: port skew of `clk` 49.6 ps at SS against 50.85 ps (the farthest
   register is `ingest.data_lane1[25]`, 49.6 ps before the mean, behind the ingest's clock gate, whose
-  branch the tree stage's port steps do not move), and hold +3.3 ps at FF.
+  branch the tree stage's port steps do not move), hold +3.3 ps at FF, and data slew 309.6 ps at SS
+  against 320 ps on `_193560_/C`, a net that the slew stage leaves alone below its 3% bound.
+- The slew stage's placement of new buffers and its route of the touched nets repeat parts of the
+  functional ECO's scripts (`eco/resync_netlist.tcl`, `eco/resync_route.tcl`), which stay as they ran
+  at commit 179004b. The ECO and slew stages ran in this build folder only, on a routed database that a
+  clean checkout at commit 372b72b gave again byte for byte; they were not run again in a clean checkout.
 - Release 1.3's rule relies on consecutive slots 1 to 7 slot numbers apart, modulo 16, and on the
   front end not sending, after a compute reset, a slot whose descriptor it sent before the reset
   (interface specification, Resynchronization; design review E1 and E2). A slot 16 numbers after a
@@ -228,7 +229,7 @@ Python module (`$PYTHON_EXE`) and Python 3 with NumPy.
   port skew above.
 - The SRAM clock's lead has no upper bound (design review C1): on the ninth route the even estimator
   SRAM led the free registers by 151 ps at SS, and its read paths rely on the hold repair at SS.
-- Size: 131,029 cells at synthesis and 138,492 in the final netlist (twelfth route), 2.7 times the planned 51,000. SBG
+- Size: 131,029 cells at synthesis and 138,508 in the final netlist (twelfth route), 2.7 times the planned 51,000. SBG
   is at 8, the end of its range nearest the planned size. Nothing is padded or cut. The sign-off limits
   file plans 102,000 cells; its size check (cells at most 1.5 times the plan) passes.
 - The `RF_PHASOR` register window holds 32 entries, so SBG above 16 would need it moved (integration

@@ -312,5 +312,6 @@ views alone, func mode has setup +7.1 ps at SS and hold +3.3 ps at FF, and shift
 Not run
 -------
 
-The ECO and slew stages in a clean checkout, and ``signoff run --release`` of either configuration,
-as of this record.
+The ECO and slew stages in a clean checkout. Run from commit 176b7ce, the ``--release`` run of each
+configuration ended SIGNOFF PASS: the locked bench's with 29 checks (record 18 of 18), the
+resynchronization configuration's with 30 (record and faults among them).

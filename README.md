@@ -13,8 +13,7 @@ LLRs). The block is one flat hard macro, `sapodilla_eq`, in ASAP7 with seven SRA
 configurations end SIGNOFF PASS on it (the locked bench's with 28 checks, the resynchronization
 configuration's with 29).** The slew stage (commit 4e96036) split the two scan-enable nets
 whose data slew was over the kit's 320 ps on the routed database, so that no pin is over it at any
-corner (worst 309.6 ps at SS). Release 1.2 (commit 538fe95) stays the last release signed off with
-`--release`. Release 1.3 changes the ingest's resynchronization after a lost,
+corner (worst 309.6 ps at SS). Both configurations' `--release` runs end SIGNOFF PASS on it as well. Release 1.3 changes the ingest's resynchronization after a lost,
 cut-short or out-of-line slot (interface specification, Resynchronization, From release 1.3), counts a
 slot as late only when its own DMRS pair 0 waits for its sequence, takes `GAIN_INIT` and `LOOP` once
 per slot, and has the tracker rewrite each entry with its own gain. The twelfth route is its RTL of
@@ -72,7 +71,7 @@ both modes, and the port skew of `clk` is 49.6, 36.5 and 30.3 ps at SS, TT and F
 checks (`make own-checks`) pass on the final database and netlist, the four cut-slot runs of
 `tests/bench/run.py` among them, and `make views` wrote the hand-off views of this database (setup +7.1
 ps at SS and hold +3.3 ps at FF in func mode; +5,090.4 ps and +3.3 ps in shift mode, with 15,168 of
-15,168 chain links timed). No `--release` run of this layout is recorded here yet. Against the eleventh route (RTL 2321682)
+15,168 chain links timed). Run from commit 176b7ce with its `runs/signoff.csv` in place, `signoff run signoff/sapodilla_eq.toml --release` ended SIGNOFF PASS (29 checks, the record check among them, 18 of 18 figures) and `signoff run signoff/sapodilla_eq_resync.toml --release` ended SIGNOFF PASS (30 checks, record and faults among them). Against the eleventh route (RTL 2321682)
 it has the tracker's cut-slot repair, 157 more scan flops (15,168), 138,508 cells in the final netlist
 against 137,278, and setup +7.1 ps against +14.8 ps and hold +3.3 ps against +10.7 ps. Before the slew
 stage the twelfth route ended SIGNOFF OPEN in both configurations on its data slew (38 pins over at SS
@@ -141,7 +140,8 @@ fresh clone of commit 58b4e72 at low priority beside a detailed route (rc 0), an
 fresh clone of commit 3ddeedb on an otherwise idle machine (rc 0), and 23 minutes from a fresh clone of
 commit 38df585 with an empty HOME at low priority on an otherwise idle machine (rc 0), and 20.4 minutes
 from a fresh clone of commit 2df53dc with an empty HOME at low priority beside the synthesis and
-placement of a layout rebuild (rc 0). The flow part through
+placement of a layout rebuild (rc 0), and 39.6 minutes from a fresh clone of commit 176b7ce with an
+empty HOME at low priority beside two `--release` sign-off runs (rc 0). The flow part through
 placement is the longest, and its checks on the placed design run side by side. Threads are pinned by
 `NUM_CORES` (default 8). Detailed routing needs about 32 GB with the rails' V1 arrays out
 (`runs/route_memory.rst`).
